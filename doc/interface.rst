@@ -98,26 +98,34 @@ k+1   T2 logic          y added, 12 compares a symbol, per-symbol maps
 k+2   T2 register       y, 25 maps
 k+2   T3 logic          resolution of the maps, h1 select
 k+3   T3 register       decisions d of block b; the history shifts
-k+3   T4 logic, A1      Gray coding; error signs and sums of the adaptation
-k+4   T4 register       ``dec_data``, ``dec_valid``; sums of block b
-k+4   A2                accumulators updated at the end of the cycle
-k+5   accumulators      new accumulator values; derived weights computed
-k+6   derived registers thresholds, near and far weights, delays
+k+3   T4 logic, A1      Gray coding; error and regressor signs of each symbol
+k+4   T4 register       ``dec_data``, ``dec_valid``; A1 register
+k+4   A2                sums over the block
+k+5   A2 register       sums of block b
+k+5   A3                accumulators updated at the end of the cycle
+k+6   accumulators      new values, seen by the derived registers
+k+8   derived registers thresholds and weights that T1 and T2 use
 ===== ================= ===========================================================
 
 A sample block driven in cycle k-1 leaves on ``dec_data`` in cycle k+4, five
 register stages later. At the top the feeder and output registers add one stage
 each, so the latency is seven.
 
+In reset every register of the pipeline and of the adaptation pipeline clears
+to 0 (samples, y, pairs, maps, decisions, history, terms, sums and valid bits),
+and the accumulators take their defaults.
+
 Valid bits
 ~~~~~~~~~~
 
 Valid flip-flops are clocked every cycle and are never gated:
 ``v0 <= smp_valid & lane_run``, ``v1 <= v0 & lane_run``, ``v2 <= v1 & lane_run``,
-``v3 <= v2 & lane_run`` and ``dec_valid <= v3 & lane_run``. So when the lane
-stops, every block in flight is dropped at once, and ``dec_valid`` is 0 from
-the next cycle on. Decisions of invalid blocks are still made, and enter the
-history, but leave with ``dec_valid`` low and never update adaptation.
+``v3 <= v2 & lane_run``, ``dec_valid <= v3 & lane_run`` and, for the adaptation,
+``va1 <= v3 & lane_run`` (equal to ``dec_valid``) and ``va2 <= va1 & lane_run``.
+So when the lane stops, every block in flight is dropped at once, and
+``dec_valid`` is 0 from the next cycle on. Decisions of invalid blocks are still
+made, and enter the history, but leave with ``dec_valid`` low and never update
+adaptation.
 
 T1: window and reconstruction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,21 +179,22 @@ weights as the accumulators hold them in cycle k+3. For each symbol, with
 
     e = y - h1 L(dp) - r(d)
 
-and the sums over the 25 symbols of the block are
+and the terms of each symbol are
 
-=============== ===================================================================
-Sum             Term of each symbol
-=============== ===================================================================
-``sum_h1``      sgn(e) sgn(L(dp))
+================ ===================================================================
+Sum              Term of each symbol
+================ ===================================================================
+``sum_h1``       sgn(e) sgn(L(dp))
 ``sum_level[k]`` sgn(e), for the symbols whose decision d is k, else 0
-``sum_amp[t]``  sgn(e) sgn((8 - ph) L(near) + ph L(far))
-``sum_frac[t]`` sgn(e) sgn(A) sgn(L(far) - L(near))
-=============== ===================================================================
+``sum_amp[t]``   sgn(e) sgn((8 - ph) L(near) + ph L(far))
+``sum_frac[t]``  sgn(e) sgn(A) sgn(L(far) - L(near))
+================ ===================================================================
 
-Each sum lies in -25 to +25 and is registered with the block's valid bit (the
-same value as ``dec_valid``) in cycle k+4. At the end of cycle k+4, if that
-valid bit is 1 and the loop is not frozen, each accumulator moves by its sum
-shifted left by the loop's step (STEP register):
+The A1 register holds these terms (or whatever the RTL needs to form them) with
+``va1``. In cycle k+4 A2 adds the 25 terms of each sum, and the A2 register
+holds the sums (each in -25 to +25) with ``va2`` in cycle k+5. At the end of
+cycle k+5, if ``va2`` is 1 and the loop is not frozen (CTRL bits of the copy),
+each accumulator moves by its sum shifted left by the loop's step (STEP copy):
 
 - ``acc_h1``, ``acc_level``, ``acc_amp``: ``acc + (sum << step)``, saturated to
   -524288 and +524287.
@@ -197,18 +206,22 @@ shifted left by the loop's step (STEP register):
 
 A forced load (see the register map) in the same cycle wins over the update. It
 loads the written value into the top 8 bits and clears the rest
-(``{value, 12'b0}``); a write of TAP_POS loads ``acc_frac = {ph, 17'b0}`` and
+(``{value, 12'b0}``); a write of TAPt_POS loads ``acc_frac = {ph, 17'b0}`` and
 ``doff_acc = doff``. Forced loads also act while the lane is stopped and while
 the loop is frozen.
 
-In cycle k+5 the derived values are computed from the accumulators and
-registered, so blocks whose T1 work is in cycle k+6 or later see the update:
+The derived values follow the accumulators with a lag of two cycles: the
+accumulators' values in cycle c give the values that the T1 and T2 logic use in
+cycle c+2. The derived values are
 
 - ``mid[j] = (r(j) + r(j+1)) >>> 1`` and ``thr[m][j] = mid[j] + h1 L(m)``;
 - ``wf[t] = (A ph) >>> 3`` and ``wn[t] = A - wf[t]``;
 - ``doff[t] = doff_acc[t]``.
 
-The derived registers reset to the values that the default accumulators give.
+The derived registers are clocked every cycle, whether the lane runs or not,
+and reset to the values that the default accumulators give. The RTL may keep
+them in any form (for example multiples of the weights) and split the work over
+the two cycles as it likes.
 
 The ring
 --------
