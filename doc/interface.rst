@@ -457,7 +457,12 @@ RUN   Writes one word a cycle, at word addresses 0 to 511, then goes to DONE.
 DONE  Stays while the start bit is 1.
 ===== ===========================================================================
 
-In FILL, RUN and DONE a start bit of 0 returns the machine to IDLE. The capture
+In FILL, RUN and DONE a start bit of 0 returns the machine to IDLE; a RUN cycle
+in which the start bit is 0 still writes its word. The lane select is taken from
+the copy of CAP_CTRL in every IDLE cycle and held from FILL to DONE, so a change
+of the lane while the start bit stays 1 acts at the next capture. The valid bits
+of the delay line and of the word run on the free-running clock; only the data
+registers sit behind the capture path's clock gate. The capture
 runs whatever the valid bits are. A new capture therefore needs a write of 0
 and then of 1 to the start bit. The SRAM contents survive both resets.
 
