@@ -383,7 +383,8 @@ Event                        Outcome
 ============================ ============================================================
 Power-up (both resets)       Both domains hold defaults. INIT sees ``ready_s2`` at 0 and
                              LOAD sends the defaults; the lanes run once READY lands,
-                             about 70 rclk cycles after rclk leaves reset.
+                             about 4 + 6 (9 + 2 NUM_TAPS) rclk cycles after rclk leaves reset
+                             (82 with two taps).
 ``drst_n`` alone             The copies, accumulators and pipeline take their defaults and
                              the lane stops (``cfg_ready`` 0). The rclk side sees
                              ``ready_s2`` fall and LOAD sends every register again, so
