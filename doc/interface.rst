@@ -304,7 +304,8 @@ Top registers
 Address  Name         Bits      Reset   Kind       Meaning
 ======== ============ ========= ======= ========== ==========================================
 0x000    CAP_CTRL     6:4, 0    0       copy       [0] capture start (a level), [6:4] lane
-0x001    CAP_ADDR     8:0       0       command    a write fetches word [8:0] into CAP_WORD
+0x001    CAP_ADDR     8:0       0       command    a write fetches word [8:0] into CAP_WORD;
+                                                   reads give the last address written
 0x002    SNAP         none      none    command    a write takes a snapshot
 0x003    S_CAP        1:0       0       status     capture state: 0 idle, 1 fill, 2 run,
                                                    3 done
