@@ -6,6 +6,21 @@ module clock_mux (
   output logic clk_out
 );
 
-  assign clk_out = select_test ? clk_test : clk_func;
+  logic select_func;
+
+  // Kit cells, so that synthesis adds no consensus term through which the
+  // timer and the crossing search would see both clocks with the select held
+  INVx1_ASAP7_75t_R u_select_inv (
+    .A(select_test),
+    .Y(select_func)
+  );
+
+  AO22x1_ASAP7_75t_R u_mux (
+    .A1(clk_test),
+    .A2(select_test),
+    .B1(clk_func),
+    .B2(select_func),
+    .Y (clk_out)
+  );
 
 endmodule

@@ -2,7 +2,7 @@
 package dfe_pkg;
 
   // Sizing
-  parameter int NUM_TAPS = 2;
+  parameter int NUM_TAPS = 1;
   parameter int SYMBOLS = 25;
   parameter int SAMPLE_W = 8;
   parameter int Y_W = 12;

@@ -20,6 +20,20 @@ module reset_sync #(
     end
   end
 
-  assign rst_n_out = scan_mode ? rst_n_in : stage[STAGES-1];
+  // Bypass built from kit cells for the same reason as the test clock mux
+  logic scan_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(rst_n_in),
+    .A2(scan_mode),
+    .B1(stage[STAGES-1]),
+    .B2(scan_mode_n),
+    .Y (rst_n_out)
+  );
 
 endmodule

@@ -1,0 +1,130 @@
+# Larimar-DFE: synthesis and layout by level
+#
+#   make synth | floorplan | place | equivalence | check-layout [LEVEL=dfe_lane]
+#   make num-taps
+#
+# Each stage restarts only when the content of its own inputs changed, and
+# runs the stages before it as needed. The tools' own commands are in
+# tools/tools.mk.
+
+LEVEL ?= dfe_lane
+NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_DIR ?= /opt/signoff
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+include tools/tools.mk
+
+BUILD ?= build/flow/$(LEVEL)
+
+# Sources
+# The tile is the package and every module but the top's own.
+TOP_ONLY_RTL := rtl/dfe_pkg.sv rtl/dfe_top.sv rtl/capture_buffer.sv rtl/root_node.sv \
+  rtl/sram_256x128.sv $(wildcard rtl/top_*.sv rtl/capture_*.sv)
+RTL_dfe_lane := rtl/dfe_pkg.sv $(filter-out $(TOP_ONLY_RTL),$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(RTL_$(LEVEL))
+SDC_FUNC := constraints/$(LEVEL)_func.sdc
+CLOCKS := dclk rclk
+
+# Content stamps
+# A stamp's time changes only when the sum over its inputs' content does, so
+# a stage that depends on it reruns only then.
+# $(call update_stamp,FILES,WORDS)
+define update_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.stamp: FORCE
+	$(call update_stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(LEVEL) $(RTL_FILES))
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call synthesize,$(LEVEL),$(RTL_FILES),$(SDC_FUNC),$(BUILD)/synth,$@)
+
+# Tile size against the number of taps, each from a copy of the package
+.PHONY: num-taps
+num-taps: $(foreach n,1 2 3,build/flow/dfe_lane/taps$(n)/synth.v)
+
+build/flow/dfe_lane/taps%/synth.v: $(RTL_dfe_lane) $(SDC_FUNC) tools/synth.tcl
+	@mkdir -p $(@D)
+	sed 's/parameter int NUM_TAPS = [0-9]*;/parameter int NUM_TAPS = $*;/' rtl/dfe_pkg.sv > $(@D)/dfe_pkg.sv
+	grep -q 'NUM_TAPS = $*;' $(@D)/dfe_pkg.sv
+	$(call synthesize,dfe_lane,$(@D)/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(RTL_dfe_lane)),constraints/dfe_lane_func.sdc,$(@D)/synth,$@)
+
+# Layout
+# The stock flow runs from the synthesized netlist with the level's settings
+# and hooks in flow/LEVEL, in its own folder under the build.
+LAYOUT_DIR := flow/$(LEVEL)
+ifneq ($(LEVEL),dfe_lane)
+  $(error LEVEL=$(LEVEL): only dfe_lane runs through these targets so far)
+endif
+LAYOUT_WORK := $(BUILD)/layout
+LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(LEVEL)/base
+LAYOUT_LOGS := $(LAYOUT_WORK)/logs/asap7/$(LEVEL)/base
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(LAYOUT_DIR)/config.mk) WORK_HOME=$(abspath $(LAYOUT_WORK)) \
+  LEVEL_BUILD=$(abspath $(BUILD)) NUM_CORES=$(NUM_CORES) $(PNR_FLOW_VARS)
+
+ASAP7_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC_FUNC) $(LAYOUT_DIR)/config.mk \
+  $(LAYOUT_DIR)/scan.tcl $(LAYOUT_DIR)/outline.tcl $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/pdn.tcl
+PLACE_INPUTS := $(BUILD)/floorplan.stamp $(wildcard $(LAYOUT_DIR)/scan_chains.tcl \
+  $(LAYOUT_DIR)/placement.tcl $(LAYOUT_DIR)/export.tcl $(LAYOUT_DIR)/picture.tcl)
+
+.PHONY: floorplan place
+floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
+place: $(BUILD)/placed.def
+
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call update_stamp,$(FLOORPLAN_INPUTS),$(LEVEL))
+
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	rm -rf $(LAYOUT_WORK)
+	$(FLOW) do-yosys do-1_synth do-floorplan
+
+$(BUILD)/place.stamp: $(BUILD)/floorplan.stamp FORCE
+	$(call update_stamp,$(PLACE_INPUTS),$(LEVEL))
+
+$(BUILD)/placed.def: $(LAYOUT_RESULTS)/2_floorplan.odb $(BUILD)/place.stamp
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp
+	$(FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/export.tcl) RUN_LOG_NAME_STEM=3_6_export
+	cp $(LAYOUT_RESULTS)/scan_chains.txt $(BUILD)/scan_chains.txt
+	grep -h 'GPL-1019' $(LAYOUT_LOGS)/3_3_place_gp.log | tail -1 | awk '{ print "placement_overflow", $$NF }' >> $(BUILD)/place/figures.txt
+	grep -h 'GRT-9041' $(LAYOUT_LOGS)/3_6_export.log | grep -o 'asks for [0-9]*%' | awk '{ print "peak_routing_demand_pct", $$3 + 0 }' >> $(BUILD)/place/figures.txt
+	$(FLOW) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/picture.tcl) RUN_LOG_NAME_STEM=3_7_picture
+	@cat $(BUILD)/place/figures.txt
+
+# Equivalence of the placed netlist with the RTL
+.PHONY: equivalence
+equivalence: $(BUILD)/equivalence/pass
+
+$(BUILD)/equivalence.stamp: $(BUILD)/placed.def FORCE
+	$(call update_stamp,$(BUILD)/placed_noscan.v $(RTL_FILES) tools/tools.mk,$(LEVEL))
+
+$(BUILD)/equivalence/pass: $(BUILD)/equivalence.stamp
+	$(call equivalence,$(LEVEL),$(RTL_FILES),$(BUILD)/placed_noscan.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(CLOCKS))
+	touch $@
+
+# Floorplan and scan targets of the placed design
+.PHONY: check-layout
+check-layout: $(BUILD)/placed.def
+	python3 scripts/check_layout.py --level $(LEVEL) --def $(BUILD)/placed.def \
+	  --config $(LAYOUT_DIR)/config.mk --lef $(LAYOUT_LEFS)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)
