@@ -125,6 +125,31 @@ check-layout: $(BUILD)/placed.def
 	python3 scripts/check_layout.py --level $(LEVEL) --def $(BUILD)/placed.def \
 	  --config $(LAYOUT_DIR)/config.mk --lef $(LAYOUT_LEFS)
 
+# The same script must fail on a layout that breaks the targets
+.PHONY: check-layout-fails
+check-layout-fails:
+	@if python3 scripts/check_layout.py --level dfe_lane --def tests/cases/check_layout_bad.def \
+	  --config flow/dfe_lane/config.mk --lef $(LAYOUT_LEFS) > $(BUILD)/check_layout_bad.txt 2>&1; then \
+	  echo "check_layout.py passed a layout that breaks the targets"; exit 1; \
+	else tail -3 $(BUILD)/check_layout_bad.txt; echo "check_layout.py rejects the bad case, as it must"; fi
+
+# Sign-off checks that CI runs: the RTL and testbenches with their mutants,
+# and the constraints and taps of each level before routing
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CI_OUT := build/ci
+
+.PHONY: function early ci
+function:
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/dfe_lane_function
+	$(SIGNOFF) run signoff/dfe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/dfe_top_function
+
+early: build/flow/dfe_lane/placed.def
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --early build/flow/dfe_lane/placed.def --out $(CI_OUT)/dfe_lane_early
+
+ci: function
+	$(MAKE) --no-print-directory place check-layout check-layout-fails equivalence early LEVEL=dfe_lane
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
