@@ -17,6 +17,7 @@ empty :=
 space := $(empty) $(empty)
 
 include tools/tools.mk
+include tools/top.mk
 
 BUILD ?= build/flow/$(LEVEL)
 
@@ -81,7 +82,8 @@ LAYOUT_LEFS := $(ASAP7_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ASAP7_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 FLOORPLAN_INPUTS := $(BUILD)/synth.v $(SDC_FUNC) $(LAYOUT_DIR)/config.mk \
-  $(LAYOUT_DIR)/scan.tcl $(LAYOUT_DIR)/outline.tcl $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/pdn.tcl
+  $(LAYOUT_DIR)/scan.tcl $(LAYOUT_DIR)/outline.tcl $(LAYOUT_DIR)/floorplan.tcl $(LAYOUT_DIR)/pdn.tcl \
+  $(LAYOUT_DIR)/parasitics.tcl
 PLACE_INPUTS := $(BUILD)/floorplan.stamp $(wildcard $(LAYOUT_DIR)/scan_chains.tcl \
   $(LAYOUT_DIR)/placement.tcl $(LAYOUT_DIR)/export.tcl $(LAYOUT_DIR)/picture.tcl)
 
@@ -107,6 +109,41 @@ $(BUILD)/placed.def: $(LAYOUT_RESULTS)/2_floorplan.odb $(BUILD)/place.stamp
 	grep -h 'GRT-9041' $(LAYOUT_LOGS)/3_6_export.log | grep -o 'asks for [0-9]*%' | awk '{ print "peak_routing_demand_pct", $$3 + 0 }' >> $(BUILD)/place/figures.txt
 	$(FLOW) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/picture.tcl) RUN_LOG_NAME_STEM=3_7_picture
 	@cat $(BUILD)/place/figures.txt
+
+# Clock tree, routing and the final layout
+# Each stage's figures go to BUILD/STAGE/figures.txt. The final layout is
+# handed on as DEF and GDS, which sign-off and the top read.
+SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
+CTS_INPUTS := $(BUILD)/place.stamp $(SDC_SHIFT) $(LAYOUT_DIR)/clock_cells.tcl $(LAYOUT_DIR)/cts.tcl \
+  $(LAYOUT_DIR)/modes.tcl $(LAYOUT_DIR)/figures.tcl
+ROUTE_INPUTS := $(BUILD)/cts.stamp $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_figures.tcl
+FINAL_INPUTS := $(BUILD)/route.stamp $(wildcard $(LAYOUT_DIR)/final.tcl $(LAYOUT_DIR)/eco.tcl \
+  $(LAYOUT_DIR)/final_picture.tcl)
+
+.PHONY: cts grt route final
+cts: $(LAYOUT_RESULTS)/4_cts.odb
+grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(BUILD)/final.def
+
+$(BUILD)/cts.stamp: $(BUILD)/place.stamp FORCE
+	$(call update_stamp,$(CTS_INPUTS),$(LEVEL))
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(BUILD)/placed.def $(BUILD)/cts.stamp
+	$(FLOW) do-3_place do-3_place.sdc do-cts
+	@cat $(BUILD)/cts/figures.txt
+
+$(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
+	$(call update_stamp,$(ROUTE_INPUTS),$(LEVEL))
+
+# Global routing alone, to judge a change before detailed routing
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(BUILD)/route.stamp
+	$(FLOW) do-5_1_grt
+	grep -h 'GRT-0096\|GRT-0097\|GRT-0098' $(LAYOUT_LOGS)/5_1_grt.log | tail -3 >> $(BUILD)/grt/figures.txt || true
+	@cat $(BUILD)/grt/figures.txt
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: equivalence
@@ -146,6 +183,8 @@ function:
 
 early: build/flow/dfe_lane/placed.def
 	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --early build/flow/dfe_lane/placed.def --out $(CI_OUT)/dfe_lane_early
+	$(MAKE) --no-print-directory top-place
+	$(SIGNOFF) run signoff/dfe_top.toml -j $(SIGNOFF_CORES) --early build/flow_top/dfe_top/placed.def --out $(CI_OUT)/dfe_top_early
 
 ci: function
 	$(MAKE) --no-print-directory place check-layout check-layout-fails equivalence early LEVEL=dfe_lane

@@ -13,17 +13,6 @@ set_clock_uncertainty -hold 200 [get_clocks rclk]
 # the reset synchronizers drive the resets.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Synthesis builds the test clock mux without hazards, with a consensus term
-# (dclk and rclk) that is redundant while scan_mode is 0 but still carries
-# dclk for the timer. The mux is the cell that rclk drives, and its arcs
-# from every other input are disabled in this mode.
-set test_clock_mux [get_cells -of_objects [get_pins -of_objects [get_nets rclk] -filter "direction == input"]]
-foreach pin [get_pins -of_objects $test_clock_mux -filter "direction == input"] {
-    if {[get_full_name [get_nets -of_objects $pin]] ne "rclk"} {
-        set_disable_timing $pin
-    }
-}
-
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

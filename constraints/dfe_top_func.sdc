@@ -13,18 +13,6 @@ set_clock_uncertainty -hold 200 [get_clocks rclk]
 # to each tile's ring node, and the reset synchronizers drive the resets.
 set_case_analysis 0 [get_ports scan_mode]
 
-# Synthesis builds the top's test clock mux without hazards, with a consensus
-# term (dclk and rclk) that is redundant while scan_mode is 0 but still
-# carries dclk for the timer. The mux is the cell other than a tile that rclk
-# drives, and its arcs from every other input are disabled in this mode.
-set test_clock_mux [get_cells -quiet -of_objects [get_pins -of_objects [get_nets rclk] -filter "direction == input"] \
-    -filter "ref_name != dfe_lane"]
-foreach pin [get_pins -of_objects $test_clock_mux -filter "direction == input"] {
-    if {[get_full_name [get_nets -of_objects $pin]] ne "rclk"} {
-        set_disable_timing $pin
-    }
-}
-
 # Derates
 # The SRAMs have a typical view only, so they take 10%.
 set_timing_derate -early 0.95
@@ -53,9 +41,15 @@ set decoder [get_ports {fec_data[*] fec_valid[*]}]
 set_output_delay {*}$dclk_edge -max 470 $decoder
 set_output_delay {*}$dclk_edge -min 0 $decoder
 
-set scan_inputs [get_ports {scan_in[*] scan_en}]
+set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$dclk_edge -max 376 $scan_inputs
 set_input_delay {*}$dclk_edge -min 0 $scan_inputs
+
+# scan_en is static in this mode, and its tree spans the die to the eight
+# tiles. It is timed here with the whole cycle so that the tree is built and
+# the shift paths get hold repair; its own budget is the shift mode's.
+set_input_delay {*}$dclk_edge -max 0 [get_ports scan_en]
+set_input_delay {*}$dclk_edge -min 0 [get_ports scan_en]
 set_output_delay {*}$dclk_edge -max 376 [get_ports {scan_out[*]}]
 set_output_delay {*}$dclk_edge -min 0 [get_ports {scan_out[*]}]
 
@@ -80,6 +74,10 @@ set_false_path -hold -from [get_clocks dclk] -to [get_clocks rclk]
 # The raw resets are asynchronous and reach only synchronizers' clear pins,
 # the top's and the tiles' own, and the release is synchronized there. One
 # dclk period bounds the wire, and hold does not apply.
+# The tiles' views time their reset pins as data, so the raw resets also get
+# an arrival at the clock edge, or those pins count as unconstrained.
+set_input_delay 0 -clock dclk [get_ports drst_n]
+set_input_delay 0 -clock rclk [get_ports rrst_n]
 set reset_inputs [get_ports {drst_n rrst_n}]
 set_max_delay 941 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

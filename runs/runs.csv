@@ -8,3 +8,12 @@ lane-place-2,2026-12-22,6cb252f,dfe_lane,global placement,24.7,0.0,-136.3,0.0987
 lane-place-3,2026-12-22,6cb252f,dfe_lane,global placement,17.4,0.0,-134.9,0.0996,,4359.2,58.59,31456
 lane-place-4,2026-12-22,6cb252f,dfe_lane,global placement,8.4,0.0,-134.9,0.0978,,4341.8,58.36,31291
 lane-place-mux,2026-12-22,6cb252f+,dfe_lane,global placement,-10.0,-26.3,-135.8,0.0973,,4334.6,58.36,30820
+top-synth-1,2026-12-22,8e51997+,dfe_top,synthesis,6,,,,,1865.0,,11876
+top-place-1,2026-12-22,6cb252f+,dfe_top,global placement,-3306.6,-429009.3,-159.3,,,3440.5,4.06,27165
+top-place-2,2026-12-22,6cb252f+,dfe_top,global placement,-293.8,-57931.5,-132.2,,,3618.8,4.27,28761
+top-place-3,2026-12-22,6cb252f+,dfe_top,global placement,-641.0,-16479.7,-132.4,,,3545.1,4.18,28073
+top-place-4,2026-12-22,6cb252f+,dfe_top,global placement,-445.9,-2258.4,-133.8,,,3602.9,4.24,27249
+top-place-5,2026-12-22,6cb252f+,dfe_top,global placement,-382.3,-1796.1,-134.9,,,3334.6,3.93,24216
+top-place-6,2026-12-22,6cb252f+,dfe_top,global placement,-383.7,-1752.5,-136.3,0.0944,,2923.9,3.44,20095
+top-place-7,2026-12-22,8e51997+,dfe_top,global placement,-371.6,-24964.4,-135.6,0.0923,,2995.5,3.88,19985
+top-place-8,2026-12-22,8e51997+,dfe_top,global placement,68.6,0.0,-134.4,0.0923,,3003.0,3.89,20333

@@ -1,0 +1,261 @@
+# Scan chains of the top, stitched by location after a first placement
+
+# The flow sources this file inside a procedure, and the procedures below
+# read these two tables.
+global ring_domain receivers
+
+set block [ord::get_db_block]
+
+# First placement
+# The pins are all placed, so the flow skips its own placement here.
+global_placement -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+    }
+    return $loads
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Tile chains
+# Every tile is the same layout, so the tile's own chain record gives the
+# length of chain c in every lane.
+set listed [dict create]
+set record [open $::env(TOP_TILE_CHAINS)]
+while {[gets $record line] >= 0} {
+    if {[regexp {^chain ([0-9]+) length ([0-9]+)} $line -> chain length]} {
+        dict set listed $chain $length
+    }
+}
+close $record
+set tile_lengths {}
+for {set c 0} {$c < 12} {incr c} {
+    if {![dict exists $listed $c]} { error "scan: $::env(TOP_TILE_CHAINS) has no tile chain $c" }
+    lappend tile_lengths [dict get $listed $c]
+}
+
+# Scan flops and their clock domain
+# The ring root's flops are behind the test clock mux: the cells that rclk
+# reaches, through logic and clock gates but not through a flop or a tile,
+# hold them.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend flops $inst }
+}
+set ring_domain [dict create]
+set frontier [list [[$block findBTerm rclk] getNet]]
+set seen [dict create]
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach cell [net_loads $net] {
+        if {[dict exists $seen [$cell getName]]} continue
+        dict set seen [$cell getName] 1
+        set master [$cell getMaster]
+        if {[$master getType] eq "BLOCK"} continue
+        if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            dict set ring_domain [$cell getName] 1
+            continue
+        }
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+        }
+    }
+}
+proc domain {inst} {
+    expr {[dict exists $::ring_domain [$inst getName]] ? "rclk" : "dclk"}
+}
+
+# Flops that take data from the other clock within three cells: the first
+# stages of the synchronizers and the loads of qualified data. No chain or
+# chain segment may end on one, since its QN would then also drive a port or
+# a tile's scan input.
+set receivers [dict create]
+foreach flop $flops {
+    set mine [domain $flop]
+    set cone [list [[$flop findITerm D] getNet]]
+    for {set level 0} {$level < 3 && [llength $cone]} {incr level} {
+        set next {}
+        foreach net $cone {
+            if {$net eq "NULL"} continue
+            set driver [net_driver $net]
+            if {$driver eq "NULL" || [[$driver getMaster] getType] eq "BLOCK"} continue
+            if {[[$driver getMaster] isSequential]} {
+                if {[domain $driver] ne $mine} { dict set receivers [$flop getName] 1 }
+                continue
+            }
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend next [$iterm getNet] }
+            }
+        }
+        set cone $next
+    }
+}
+
+# Moves the last flop that may end a chain to its end
+proc end_clear {order} {
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+        if {![dict exists $::receivers [[lindex $order $last] getName]]} break
+    }
+    if {$last < 0} { error "scan: a chain holds only crossing receivers" }
+    concat [lreplace $order $last $last] [list [lindex $order $last]]
+}
+
+# Lengths
+# All 104 chains get the same length, or one more: chain 8+12l+c is k top
+# flops followed by chain c of lane l, with k set chain by chain.
+set total [expr {[llength $flops] + 8 * [tcl::mathop::+ {*}$tile_lengths]}]
+set base [expr {$total / 104}]
+set longer [expr {$total % 104}]
+for {set chain 0} {$chain < 104} {incr chain} {
+    dict set target $chain [expr {$base + ($chain < $longer ? 1 : 0)}]
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+    for {set c 0} {$c < 12} {incr c} {
+        set chain [expr {8 + 12 * $lane + $c}]
+        set prefix [expr {[dict get $target $chain] - [lindex $tile_lengths $c]}]
+        if {$prefix < 0} { error "scan: tile chain $c is longer than the top's chains" }
+        dict set prefixes $chain $prefix
+    }
+}
+
+# Top flops ahead of the tile chains
+# Lane l's chains take the top flops nearest to the tile's scan inputs,
+# which are its feeder registers under the tile. Each segment runs from its
+# port on the south edge, greedily to the nearest next flop.
+set tile_master [[ord::get_db] findMaster dfe_lane]
+set free [dict create]
+foreach flop $flops { dict set free [$flop getName] $flop }
+proc nearest_first {candidates x y count} {
+    set ranked [lsort -real -index 0 [lmap inst $candidates {
+        lassign [centre $inst] cx cy
+        list [expr {hypot($cx - $x, $cy - $y)}] $inst
+    }]]
+    lmap item [lrange $ranked 0 [expr {$count - 1}]] { lindex $item 1 }
+}
+proc walk {start_x start_y members} {
+    set order {}
+    set x $start_x
+    set y $start_y
+    while {[llength $members]} {
+        set next [lindex [nearest_first $members $x $y 1] 0]
+        lappend order $next
+        set members [lsearch -all -inline -not -exact $members $next]
+        lassign [centre $next] x y
+    }
+    return $order
+}
+
+set orders [dict create]
+for {set lane 0} {$lane < 8} {incr lane} {
+    set tile [$block findInst u_lane$lane]
+    for {set c 0} {$c < 12} {incr c} {
+        set chain [expr {8 + 12 * $lane + $c}]
+        set pin [$tile findITerm "scan_in\[$c\]"]
+        set box [$pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [$box yMin]
+        set members [nearest_first [dict values $free] $x $y [dict get $prefixes $chain]]
+        foreach inst $members { dict unset free [$inst getName] }
+        set port_box [[[$block findBTerm "scan_in\[$chain\]"] getBPins] getBBox]
+        set order [walk [$port_box xMin] [$port_box yMin] $members]
+        dict set orders $chain [end_clear $order]
+    }
+}
+
+# The top's own chains
+# The other flops, in eight columns from the west, each climbing the western
+# half of its column and coming back down the eastern half.
+set rest [lsort -integer -index 1 [lmap inst [dict values $free] { list $inst {*}[centre $inst] }]]
+set start 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set count [dict get $target $chain]
+    set column [lrange $rest $start [expr {$start + $count - 1}]]
+    incr start $count
+    set half [expr {([llength $column] + 1) / 2}]
+    set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
+    dict set orders $chain [end_clear [lmap item [concat $up $down] { lindex $item 0 }]]
+}
+if {$start != [llength $rest]} { error "scan: [expr {[llength $rest] - $start}] flops left off the chains" }
+
+# Stitching
+# SI of each flop takes the QN net of the flop before it. A top chain's
+# scan_out leaves its tie cell and takes the last QN; a tile chain's scan_in
+# takes the last QN of the flops ahead of it.
+proc output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+        $iterm connect $net
+    }
+    return $net
+}
+proc port_net {name} {
+    set port [[ord::get_db_block] findBTerm $name]
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $port connect $net
+    }
+    return $net
+}
+
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < 104} {incr chain} {
+    set order [dict get $orders $chain]
+    set net [port_net "scan_in\[$chain\]"]
+    if {$chain >= 8} {
+        set lane [expr {($chain - 8) / 12}]
+        set c [expr {($chain - 8) % 12}]
+        set tile_pin [[$block findInst u_lane$lane] findITerm "scan_in\[$c\]"]
+        if {[llength $order]} { $tile_pin disconnect }
+    }
+    foreach flop $order {
+        [$flop findITerm SI] connect $net
+        set net [output_net $flop]
+    }
+
+    if {$chain < 8} {
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set old [$port getNet]
+        $port disconnect
+        if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+            set driver [net_driver $old]
+            if {[llength [$old getITerms]] == 1 && $driver ne "NULL"} {
+                odb::dbInst_destroy $driver
+            }
+            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+        }
+        $port connect $net
+        set length [llength $order]
+        puts $record "chain $chain length $length top $length inverting [expr {$length % 2}]"
+    } else {
+        if {[llength $order]} { $tile_pin connect $net }
+        set length [expr {[llength $order] + [lindex $tile_lengths $c]}]
+        puts $record "chain $chain length $length top [llength $order] lane $lane tile_chain $c inverting [expr {$length % 2}]"
+    }
+    dict set lengths $chain $length
+    foreach flop $order { puts $record "  [$flop getName] [domain $flop]" }
+}
+close $record
+
+set all [dict values $lengths]
+puts [format "Scan: %d top flops in 8 chains and ahead of 96 tile chains; chains of %d to %d flops, %d of the flops on rclk" \
+    [llength $flops] [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] [dict size $ring_domain]]
