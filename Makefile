@@ -18,6 +18,7 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 include tools/top.mk
+include scripts/checks.mk
 
 BUILD ?= build/flow/$(LEVEL)
 
@@ -68,7 +69,9 @@ build/flow/dfe_lane/taps%/synth.v: $(RTL_dfe_lane) $(SDC_FUNC) tools/synth.tcl
 # and hooks in flow/LEVEL, in its own folder under the build.
 LAYOUT_DIR := flow/$(LEVEL)
 ifneq ($(LEVEL),dfe_lane)
-  $(error LEVEL=$(LEVEL): only dfe_lane runs through these targets so far)
+  ifneq ($(filter synth floorplan place equivalence check-layout,$(MAKECMDGOALS)),)
+    $(error LEVEL=$(LEVEL): the top's layout has its own targets, top-synth to top-place)
+  endif
 endif
 LAYOUT_WORK := $(BUILD)/layout
 LAYOUT_RESULTS := $(LAYOUT_WORK)/results/asap7/$(LEVEL)/base
@@ -117,8 +120,7 @@ SDC_SHIFT := constraints/$(LEVEL)_shift.sdc
 CTS_INPUTS := $(BUILD)/place.stamp $(SDC_SHIFT) $(LAYOUT_DIR)/clock_cells.tcl $(LAYOUT_DIR)/cts.tcl \
   $(LAYOUT_DIR)/modes.tcl $(LAYOUT_DIR)/figures.tcl
 ROUTE_INPUTS := $(BUILD)/cts.stamp $(LAYOUT_DIR)/global_route.tcl $(LAYOUT_DIR)/global_route_figures.tcl
-FINAL_INPUTS := $(BUILD)/route.stamp $(wildcard $(LAYOUT_DIR)/final.tcl $(LAYOUT_DIR)/eco.tcl \
-  $(LAYOUT_DIR)/final_picture.tcl)
+FINAL_INPUTS := $(BUILD)/route.stamp $(LAYOUT_DIR)/final.tcl $(LAYOUT_DIR)/final_picture.tcl
 
 .PHONY: cts grt route final
 cts: $(LAYOUT_RESULTS)/4_cts.odb
@@ -144,6 +146,21 @@ $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(BUILD)/route.stamp
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final layout: extraction and report, the GDS merge, and the files
+# that sign-off reads
+$(BUILD)/final.stamp: $(BUILD)/route.stamp FORCE
+	$(call update_stamp,$(FINAL_INPUTS),$(LEVEL))
+
+$(BUILD)/final.def: $(LAYOUT_RESULTS)/5_route.odb $(BUILD)/final.stamp
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	cp $(LAYOUT_RESULTS)/6_final.def $(BUILD)/final.def.new
+	cp $(LAYOUT_RESULTS)/6_final.gds $(BUILD)/final.gds
+	cp $(LAYOUT_RESULTS)/6_final.v $(BUILD)/final.v
+	mv $(BUILD)/final.def.new $@
+	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/final_picture.tcl) RUN_LOG_NAME_STEM=6_picture
+	@cat $(BUILD)/final/figures.txt
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: equivalence

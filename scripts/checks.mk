@@ -1,0 +1,177 @@
+# Checks of a placed or routed level: scan, four-state reset, threshold mix
+#
+#   make scan-sim | xstate | vt-mix [LEVEL=dfe_lane|dfe_top]
+#   make scan-sim-fails | xstate-fails | vt-mix-fails | checks-fails
+#
+# A -fails target passes only when its check rejects the bad case in
+# tests/cases for the expected reason. The simulator's command lines are in
+# tools/checks_tools.mk.
+
+CHECKS_MAKEFILE := $(lastword $(MAKEFILE_LIST))
+
+include tools/checks_tools.mk
+
+LEVEL ?= dfe_lane
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_OUT ?= build/scripts
+
+# Inputs by level
+# The placed views for now; the routed ones replace them on the command
+# line, such as CHECK_NETLIST=build/flow/dfe_lane/final.v.
+CHECK_NETLIST_dfe_lane ?= build/flow/dfe_lane/placed.v
+CHECK_CHAINS_dfe_lane ?= build/flow/dfe_lane/scan_chains.txt
+CHECK_DEF_dfe_lane ?= build/flow/dfe_lane/placed.def
+CHECK_NETLIST_dfe_top ?= build/flow_top/dfe_top/placed.v
+CHECK_CHAINS_dfe_top ?= build/flow_top/dfe_top/scan_chains.txt
+CHECK_DEF_dfe_top ?= build/flow_top/dfe_top/placed.def
+
+CHECK_NETLIST ?= $(CHECK_NETLIST_$(LEVEL))
+CHECK_CHAINS ?= $(CHECK_CHAINS_$(LEVEL))
+CHECK_DEF ?= $(CHECK_DEF_$(LEVEL))
+
+# The top's netlist and DEF hold the tile as a black box
+CHECK_TILE_NETLIST ?= $(CHECK_NETLIST_dfe_lane)
+CHECK_TILE_CHAINS ?= $(CHECK_CHAINS_dfe_lane)
+CHECK_TILE_DEF ?= $(CHECK_DEF_dfe_lane)
+
+CHECK_RTL ?= rtl/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECK_RTL_MODELS ?= $(sort $(wildcard tb/models/*.v))
+CHECK_MACRO_MODELS ?= tb/models/fakeram_256x128.v
+
+CHECKS_CELL_DIR := $(FLOW_HOME)/platforms/asap7
+CHECKS_CELL_MODELS := $(addprefix $(CHECKS_CELL_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v \
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+CHECKS_CELL_LEFS := $(foreach vt,R L SL,$(CHECKS_CELL_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Helpers
+# $(call checks_require,CHECK NAME,FILES)
+define checks_require
+@case "$(LEVEL)" in dfe_lane|dfe_top) ;; *) echo "$(1): LEVEL must be dfe_lane or dfe_top"; echo "$(1) FAIL"; exit 1;; esac
+@for file in $(2); do test -f $$file || { echo "$(1): missing $$file"; echo "$(1) FAIL"; exit 1; }; done
+endef
+
+# The kit's cell models are RVT only. The three flavours of a cell share its
+# function, so the simulated copy of a netlist takes the RVT twin of each.
+# $(call checks_fold,NETLIST,COPY)
+define checks_fold
+sed -E 's/^( *[A-Za-z0-9_]+_ASAP7_75t_)(L|SL) /\1R /' $(1) > $(2)
+endef
+
+# $(call checks_start,WORK DIR) and $(call checks_time,WORK DIR,CHECK NAME)
+checks_start = rm -rf $(1) && mkdir -p $(1) && date +%s%N > $(1)/started
+checks_time = echo "$(2) run time $$(( ($$(date +%s%N) - $$(cat $(1)/started)) / 1000000 )) ms"
+
+# Scan shift and capture
+# At the top, the tile's netlist stands under every u_laneN.
+SCAN_WORK = $(CHECKS_OUT)/scan_sim/$(LEVEL)
+SCAN_INPUTS_dfe_lane = $(CHECK_NETLIST) $(CHECK_CHAINS)
+SCAN_INPUTS_dfe_top = $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECK_TILE_NETLIST) $(CHECK_TILE_CHAINS) $(CHECK_MACRO_MODELS)
+SCAN_FILES_dfe_lane = $(SCAN_WORK)/netlist.v
+SCAN_FILES_dfe_top = $(SCAN_WORK)/netlist.v $(SCAN_WORK)/tile.v $(CHECK_MACRO_MODELS)
+SCAN_JUDGE_dfe_top = --tile-chains $(CHECK_TILE_CHAINS)
+
+.PHONY: scan-sim scan-sim-fails
+scan-sim:
+	$(call checks_require,scan-sim $(LEVEL),$(SCAN_INPUTS_$(LEVEL)) $(CHECKS_CELL_MODELS))
+	@$(call checks_start,$(SCAN_WORK))
+	python3 scripts/scan_sim/scan_sim.py bench --level $(LEVEL) --chains $(CHECK_CHAINS) --out $(SCAN_WORK)/scan_tb.sv
+	$(call checks_fold,$(CHECK_NETLIST),$(SCAN_WORK)/netlist.v)
+	$(if $(filter dfe_top,$(LEVEL)),$(call checks_fold,$(CHECK_TILE_NETLIST),$(SCAN_WORK)/tile.v))
+	@printf '%s\n' $(SCAN_FILES_$(LEVEL)) $(CHECKS_CELL_MODELS) $(SCAN_WORK)/scan_tb.sv > $(SCAN_WORK)/files.f
+	$(call check_simulate,$(SCAN_WORK)/files.f,scan_tb,$(SCAN_WORK)/sim.log,,$(CHECK_SIM_NETLIST_OPTIONS)) \
+	  || { $(call checks_time,$(SCAN_WORK),scan-sim $(LEVEL)); echo "scan-sim $(LEVEL) FAIL"; exit 1; }
+	@python3 scripts/scan_sim/scan_sim.py judge --level $(LEVEL) --chains $(CHECK_CHAINS) $(SCAN_JUDGE_$(LEVEL)) \
+	  --log $(SCAN_WORK)/sim.log > $(SCAN_WORK)/report.txt; status=$$?; cat $(SCAN_WORK)/report.txt; \
+	  $(call checks_time,$(SCAN_WORK),scan-sim $(LEVEL)); exit $$status
+
+# A lane netlist of 12 short chains: one cut, one capturing an unmasked
+# input, one too long
+scan-sim-fails:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) scan-sim LEVEL=dfe_lane CHECKS_OUT=$(CHECKS_OUT)/cases \
+	  CHECK_NETLIST=tests/cases/scan_cut_lane.v CHECK_CHAINS=tests/cases/scan_cut_lane_chains.txt \
+	  > $(CHECKS_OUT)/cases/scan_sim.txt 2>&1; then \
+	  cat $(CHECKS_OUT)/cases/scan_sim.txt; echo "scan-sim passed a netlist with a cut chain"; exit 1; fi
+	@grep -E '^(chain [0-9]+ (broken|unloads)|failed|scan-sim dfe_lane (PASS|FAIL))' $(CHECKS_OUT)/cases/scan_sim.txt
+	@for reason in 'chain 4 is broken' 'chain 7 captured' 'chain lengths differ by 3'; do \
+	  grep -q "failed: $$reason" $(CHECKS_OUT)/cases/scan_sim.txt \
+	    || { echo "scan-sim failed, but not on: $$reason"; exit 1; }; done
+	@echo "scan-sim rejects the bad case, as it must"
+
+# Four-state reset check, on the RTL and on the netlist
+XSTATE_WORK = $(CHECKS_OUT)/xstate/$(LEVEL)
+XSTATE_DEFINES_dfe_top = LEVEL_TOP
+XSTATE_INPUTS_dfe_lane = $(CHECK_NETLIST)
+XSTATE_INPUTS_dfe_top = $(CHECK_NETLIST) $(CHECK_TILE_NETLIST) $(CHECK_MACRO_MODELS)
+XSTATE_FILES_dfe_lane = $(XSTATE_WORK)/netlist/netlist.v
+XSTATE_FILES_dfe_top = $(XSTATE_WORK)/netlist/netlist.v $(XSTATE_WORK)/netlist/tile.v $(CHECK_MACRO_MODELS)
+
+.PHONY: xstate xstate-rtl xstate-netlist xstate-fails
+xstate:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) xstate-rtl || status=1; \
+	$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) xstate-netlist || status=1; \
+	exit $$status
+
+xstate-rtl:
+	$(call checks_require,xstate $(LEVEL) rtl,$(CHECK_RTL) $(CHECK_RTL_MODELS))
+	@$(call checks_start,$(XSTATE_WORK)/rtl)
+	@printf '%s\n' $(CHECK_RTL) $(CHECK_RTL_MODELS) scripts/xstate/xstate_tb.sv > $(XSTATE_WORK)/rtl/files.f
+	$(call check_simulate,$(XSTATE_WORK)/rtl/files.f,xstate_tb,$(XSTATE_WORK)/rtl/sim.log,$(XSTATE_DEFINES_$(LEVEL)),) \
+	  || { $(call checks_time,$(XSTATE_WORK)/rtl,xstate $(LEVEL) rtl); echo "xstate $(LEVEL) rtl FAIL"; exit 1; }
+	@python3 scripts/xstate/judge.py --level $(LEVEL) --view rtl --log $(XSTATE_WORK)/rtl/sim.log; status=$$?; \
+	  $(call checks_time,$(XSTATE_WORK)/rtl,xstate $(LEVEL) rtl); exit $$status
+
+xstate-netlist:
+	$(call checks_require,xstate $(LEVEL) netlist,$(XSTATE_INPUTS_$(LEVEL)) $(CHECKS_CELL_MODELS))
+	@$(call checks_start,$(XSTATE_WORK)/netlist)
+	$(call checks_fold,$(CHECK_NETLIST),$(XSTATE_WORK)/netlist/netlist.v)
+	$(if $(filter dfe_top,$(LEVEL)),$(call checks_fold,$(CHECK_TILE_NETLIST),$(XSTATE_WORK)/netlist/tile.v))
+	@printf '%s\n' $(XSTATE_FILES_$(LEVEL)) $(CHECKS_CELL_MODELS) scripts/xstate/xstate_tb.sv > $(XSTATE_WORK)/netlist/files.f
+	$(call check_simulate,$(XSTATE_WORK)/netlist/files.f,xstate_tb,$(XSTATE_WORK)/netlist/sim.log,$(XSTATE_DEFINES_$(LEVEL)),$(CHECK_SIM_NETLIST_OPTIONS)) \
+	  || { $(call checks_time,$(XSTATE_WORK)/netlist,xstate $(LEVEL) netlist); echo "xstate $(LEVEL) netlist FAIL"; exit 1; }
+	@python3 scripts/xstate/judge.py --level $(LEVEL) --view netlist --log $(XSTATE_WORK)/netlist/sim.log; status=$$?; \
+	  $(call checks_time,$(XSTATE_WORK)/netlist,xstate $(LEVEL) netlist); exit $$status
+
+# A lane whose enable copy has no reset
+xstate-fails:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) xstate-rtl LEVEL=dfe_lane CHECKS_OUT=$(CHECKS_OUT)/cases \
+	  CHECK_RTL=tests/cases/xstate_leak_lane.sv CHECK_RTL_MODELS= > $(CHECKS_OUT)/cases/xstate.txt 2>&1; then \
+	  cat $(CHECKS_OUT)/cases/xstate.txt; echo "xstate passed a lane whose enable copy has no reset"; exit 1; fi
+	@grep -E '^(failed|xstate dfe_lane rtl (PASS|FAIL))' $(CHECKS_OUT)/cases/xstate.txt
+	@grep -q 'failed: dec_valid unknown after reset' $(CHECKS_OUT)/cases/xstate.txt \
+	  || { echo "xstate failed, but not on the unknown dec_valid"; exit 1; }
+	@echo "xstate rejects the bad case, as it must"
+
+# Threshold mix, and the tile's utilization
+# The RVT floor holds after the leakage recovery: judge it there with
+# VT_JUDGE_RVT=yes.
+VT_WORK = $(CHECKS_OUT)/vt_mix/$(LEVEL)
+VT_JUDGE_RVT ?= no
+VT_INPUTS_dfe_lane = $(CHECK_DEF)
+VT_INPUTS_dfe_top = $(CHECK_DEF) $(CHECK_TILE_DEF)
+VT_TILE_dfe_top = --tile-def $(CHECK_TILE_DEF)
+
+.PHONY: vt-mix vt-mix-fails
+vt-mix:
+	$(call checks_require,vt-mix $(LEVEL),$(VT_INPUTS_$(LEVEL)) $(CHECKS_CELL_LEFS))
+	@mkdir -p $(VT_WORK)
+	@python3 scripts/vt_mix.py --level $(LEVEL) --def $(CHECK_DEF) $(VT_TILE_$(LEVEL)) --lef $(CHECKS_CELL_LEFS) \
+	  $(if $(filter yes,$(VT_JUDGE_RVT)),--judge-rvt) > $(VT_WORK)/report.txt; status=$$?; \
+	  cat $(VT_WORK)/report.txt; exit $$status
+
+# A small tile with two thirds of its cells SLVT
+vt-mix-fails:
+	@mkdir -p $(CHECKS_OUT)/cases
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) vt-mix LEVEL=dfe_lane CHECKS_OUT=$(CHECKS_OUT)/cases \
+	  CHECK_DEF=tests/cases/vt_mix_slvt.def > $(CHECKS_OUT)/cases/vt_mix.txt 2>&1; then \
+	  cat $(CHECKS_OUT)/cases/vt_mix.txt; echo "vt-mix passed a tile with two thirds SLVT"; exit 1; fi
+	@grep -E '^(failed|vt-mix dfe_lane (PASS|FAIL))' $(CHECKS_OUT)/cases/vt_mix.txt
+	@grep -q 'failed: dfe_lane: SLVT is' $(CHECKS_OUT)/cases/vt_mix.txt \
+	  || { echo "vt-mix failed, but not on the SLVT share"; exit 1; }
+	@echo "vt-mix rejects the bad case, as it must"
+
+.PHONY: checks-fails
+checks-fails: scan-sim-fails xstate-fails vt-mix-fails
