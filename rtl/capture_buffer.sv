@@ -179,7 +179,8 @@ module capture_buffer
   assign sram_addr = cap_busy ? count[7:0] : fetch_addr[7:0];
   assign sram_wdata = {4'b0000, word_valid, word_data};
 
-  port_owner : assert property (@(posedge dclk) disable iff (!d_rst_n) (write_pair & read_pair) == 2'b00);
+  // The reset is unknown until first applied, so the check waits for a known 1
+  port_owner : assert property (@(posedge dclk) disable iff (d_rst_n !== 1'b1) (write_pair & read_pair) == 2'b00);
 
   sram_256x128 u_sram0_low (
     .clk      (dclk),

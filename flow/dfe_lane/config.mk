@@ -12,13 +12,27 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/dfe_lane_func.sdc
 
-# Libraries: slow corner, RVT first (it gives the flops, ties and clock cells)
+# Libraries: slow corner, RVT first (it gives the flops and ties)
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT
 
+# Repairs see both sign-off corners, SS for setup and FF for hold. The
+# typical corner serves only the tile's timing view.
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TT_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# Wire estimates: the platform's, with clock wires at M5's resistance
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # DFFHQx4 has no scan twin, so neither synthesis nor repair may use it. The
-# platform sets this list after us, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# platform sets this list after us, hence the override. Its weak *xp* cells
+# stay barred, except the HB delay cells: every rclk path needs over 200 ps
+# of hold, which they give at a third of the area of buffers.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* \
+  *xp5_ASAP7* *xp75_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
+  AOI31xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
 # The outline follows from the cell area once the flops are scan flops
@@ -58,3 +72,29 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # fences the flow's own lower bound reads over 1 (FLW-0024).
 export PLACE_DENSITY = 0.66
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# LVT buffers only: the tree's insertion budget inside the tile is about
+# 250 ps, which RVT clock cells miss. The port budgets are measured from the
+# built tree, so the SDC is read again before timing repair (cts.tcl).
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_cells.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export TILE_SDC_FILE = $(SDC_FILE)
+export TILE_SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/dfe_lane_shift.sdc
+
+# Repair
+# Hold is padded past zero at the fast corner, since sign-off extracts its
+# own parasitics and the tile's hold reads a few ps worse in the top's flat
+# timing.
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# Global routing
+# Repairs on global routes see both modes again.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_figures.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -88,28 +88,45 @@ foreach flop $flops {
 # chains are within one flop of each other. It climbs the western half of
 # its column from scan_in[c] at the south edge and comes back down the
 # eastern half to scan_out[c].
-# Within the stretch of a half column that holds rclk flops, its dclk flops
-# go first, so that each half crosses between the two clocks at most twice.
-# In test mode both are clocked from dclk, but through different trees.
-proc gather {order} {
+# Every rclk flop stands between two dclk flops. In the functional mode the
+# shift paths into and out of it then cross clocks and have no hold check,
+# where one rclk flop feeding another would need over 200 ps of hold delay
+# for rclk's uncertainty. In test mode both trees carry dclk, and the flow
+# repairs the skew between them in its shift mode.
+proc interleave {order} {
     upvar 1 ring_domain ring_domain
-    set first -1
-    set last -1
+    set dclk_flops {}
+    set rclk_flops {}
     set index 0
     foreach flop $order {
         if {[dict exists $ring_domain [$flop getName]]} {
-            if {$first < 0} { set first $index }
-            set last $index
+            lappend rclk_flops [list $flop $index]
+        } else {
+            lappend dclk_flops [list $flop $index]
         }
         incr index
     }
-    if {$first < 0} { return $order }
-    set dclk_flops {}
-    set rclk_flops {}
-    foreach flop [lrange $order $first $last] {
-        if {[dict exists $ring_domain [$flop getName]]} { lappend rclk_flops $flop } else { lappend dclk_flops $flop }
+    if {[llength $rclk_flops] >= [llength $dclk_flops]} {
+        error "scan: a half column holds [llength $rclk_flops] rclk flops and only [llength $dclk_flops] dclk flops"
     }
-    concat [lrange $order 0 [expr {$first - 1}]] $dclk_flops $rclk_flops [lrange $order [expr {$last + 1}] end]
+
+    # Each rclk flop follows the dclk flop below it, or an earlier one where
+    # the dclk flops left would not keep the rest apart
+    set result {}
+    set next 0
+    set count [llength $dclk_flops]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend result [lindex $dclk_flops $i 0]
+        set rclk_left [expr {[llength $rclk_flops] - $next}]
+        if {$rclk_left == 0} continue
+        set dclk_left [expr {$count - $i - 1}]
+        set following [expr {$i + 1 < $count ? [lindex $dclk_flops [expr {$i + 1}] 1] : 1e9}]
+        if {[lindex $rclk_flops $next 1] < $following || $rclk_left >= $dclk_left} {
+            lappend result [lindex $rclk_flops $next 0]
+            incr next
+        }
+    }
+    return $result
 }
 
 set by_x [lsort -integer -index 1 [lmap flop $flops { list $flop [lindex [centre $flop] 0] [lindex [centre $flop] 1] }]]
@@ -120,11 +137,12 @@ for {set c 0} {$c < $chains} {incr c} {
     set half [expr {([llength $column] + 1) / 2}]
     set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
-    set order [concat [gather [lmap item $up { lindex $item 0 }]] [gather [lmap item $down { lindex $item 0 }]]]
+    set order [concat [interleave [lmap item $up { lindex $item 0 }]] [interleave [lmap item $down { lindex $item 0 }]]]
 
-    # Move the last flop that may end the chain to its end
+    # Move the last dclk flop that may end the chain to its end
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-        if {![dict exists $receivers [[lindex $order $last] getName]]} break
+        set name [[lindex $order $last] getName]
+        if {![dict exists $receivers $name] && ![dict exists $ring_domain $name]} break
     }
     if {$last < 0} { error "scan: chain $c holds only crossing receivers" }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
