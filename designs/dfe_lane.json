@@ -70,7 +70,8 @@
       "+test=ring",
       "+test=disable",
       "+test=force"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/dfe_lane_model.sv",

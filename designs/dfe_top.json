@@ -75,7 +75,8 @@
       "+test=ring",
       "+test=gaps",
       "+test=disable"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/dfe_top_model.sv",
