@@ -1,6 +1,7 @@
 # Larimar-DFE: synthesis and layout by level
 #
 #   make synth | floorplan | place | equivalence | check-layout [LEVEL=dfe_lane]
+#   make cts | grt | route | final | views | signoff-lane
 #   make num-taps
 #
 # Each stage restarts only when the content of its own inputs changed, and
@@ -141,7 +142,8 @@ $(BUILD)/route.stamp: $(BUILD)/cts.stamp FORCE
 # Global routing alone, to judge a change before detailed routing
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(BUILD)/route.stamp
 	$(FLOW) do-5_1_grt
-	grep -h 'GRT-0096\|GRT-0097\|GRT-0098' $(LAYOUT_LOGS)/5_1_grt.log | tail -3 >> $(BUILD)/grt/figures.txt || true
+	awk '/GRT-0096/ { report = 1 } report && /^Total/ { print "routing_usage_pct", $$4 + 0; \
+	  print "routing_overflow", $$NF; exit }' $(LAYOUT_LOGS)/5_1_grt.log >> $(BUILD)/grt/figures.txt
 	@cat $(BUILD)/grt/figures.txt
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
@@ -161,6 +163,34 @@ $(BUILD)/final.def: $(LAYOUT_RESULTS)/5_route.odb $(BUILD)/final.stamp
 	mv $(BUILD)/final.def.new $@
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/final_picture.tcl) RUN_LOG_NAME_STEM=6_picture
 	@cat $(BUILD)/final/figures.txt
+
+# Views for the top: a Liberty model a corner and the abstract LEF, from the
+# functional constraints without their driving cell
+VIEW_CORNERS := SS FF TT
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
+
+.PHONY: views
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(LEVEL).sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(BUILD)/final.def $(VIEWS_DIR)/$(LEVEL).sdc $(LAYOUT_DIR)/views.tcl
+	$(FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
+	  CORNERS=$* TILE_VIEW_CORNER=$* TILE_VIEW_SDC=$(abspath $(VIEWS_DIR)/$(LEVEL).sdc) \
+	  TILE_VIEWS=$(abspath $(VIEWS_DIR))
+	test -s $@
+
+$(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_SS.lib
+	test -s $@
+
+# Sign-off of the tile, every check; SIGNOFF_FLAGS=--record renews the
+# figures in runs/signoff.csv
+.PHONY: signoff-lane
+signoff-lane: $(BUILD)/final.def
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: equivalence

@@ -17,3 +17,9 @@ top-place-5,2026-12-22,6cb252f+,dfe_top,global placement,-382.3,-1796.1,-134.9,,
 top-place-6,2026-12-22,6cb252f+,dfe_top,global placement,-383.7,-1752.5,-136.3,0.0944,,2923.9,3.44,20095
 top-place-7,2026-12-22,8e51997+,dfe_top,global placement,-371.6,-24964.4,-135.6,0.0923,,2995.5,3.88,19985
 top-place-8,2026-12-22,8e51997+,dfe_top,global placement,68.6,0.0,-134.4,0.0923,,3003.0,3.89,20333
+lane-place-5,2026-12-22,f9bb2e4,dfe_lane,global placement,11.3,0.0,-136.0,,,,58.33,25115
+top-place-9,2026-12-22,7b4b809,dfe_top,global placement,-16.9,-16.9,-135.7,,,2993.8,3.88,20409
+lane-cts-1,2026-12-22,8e51997+,dfe_lane,clock tree,-5.5,-5.5,-29.8,,,4034.2,66.80,30373
+lane-cts-2,2026-12-22,8e51997+,dfe_lane,clock tree,13.0,0.0,20.0,,,3770.8,62.44,27822
+lane-route-1,2026-12-22,8e51997+,dfe_lane,sign-off,31.3,0.0,17.1,0,0,3739.9,62.45,27712
+lane-route-2,2026-12-22,cec9db8+,dfe_lane,sign-off,26.9,0.0,16.0,0,0,3741.2,62.47,27637

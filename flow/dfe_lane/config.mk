@@ -27,12 +27,9 @@ export TT_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # DFFHQx4 has no scan twin, so neither synthesis nor repair may use it. The
-# platform sets this list after us, hence the override. Its weak *xp* cells
-# stay barred, except the HB delay cells: every rclk path needs over 200 ps
-# of hold, which they give at a third of the area of buffers.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp2_ASAP7* \
-  *xp5_ASAP7* *xp75_ASAP7* INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* \
-  AOI31xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4*
+# platform sets this list after us, hence the override. The weak *xp* cells
+# stay barred; cts.tcl frees the HB delay cells for hold repair alone.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Floorplan
 # The outline follows from the cell area once the flops are scan flops
@@ -89,7 +86,6 @@ export TILE_SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/dfe_lane_shift.sdc
 # own parasitics and the tile's hold reads a few ps worse in the top's flat
 # timing.
 export HOLD_SLACK_MARGIN = 20
-export SETUP_SLACK_MARGIN = 0
 
 # Global routing
 # Repairs on global routes see both modes again.

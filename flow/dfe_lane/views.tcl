@@ -1,0 +1,26 @@
+# The tile's views for the top: a Liberty model of one corner, and the
+# abstract LEF
+#
+# Each corner is written in a session of its own, with only that corner's
+# libraries read. With several loaded, every model took the slow corner's
+# clock-to-output. The constraints have no set_driving_cell, which the model
+# would otherwise count into every arc.
+
+set view_corner $::env(TILE_VIEW_CORNER)
+set out $::env(TILE_VIEWS)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
+read_sdc $::env(TILE_VIEW_SDC)
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set_propagated_clock [all_clocks]
+
+# The model carries the tile's own clock tree, with no latency from outside
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $out/$::env(DESIGN_NAME)_$view_corner.lib
+
+if {$view_corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,17 @@
+name,figure,value
+dfe_lane,bench_cycles,28855
+dfe_lane,bench_latency_cycles,5
+dfe_lane,bench_symbols_per_cycle,25
+dfe_lane,cell_area_um2,3741.23
+dfe_lane,core_area_um2,6039.5
+dfe_lane,die_area_um2,6389.19
+dfe_lane,excepted_endpoints,2116
+dfe_lane,exceptions,8
+dfe_lane,hold_slack_ns,0.015967
+dfe_lane,max_delays_ns,0.941
+dfe_lane,period_ns,0.941
+dfe_lane,power_mw,15.1879
+dfe_lane,setup_slack_ns,0.026911
+dfe_lane,synth_cells,23360
+dfe_lane,timed_endpoints,18924
+dfe_lane,wire_length_um,140850

@@ -1,0 +1,98 @@
+Lane tile sign-off
+==================
+
+The routed tile (lane-route-2) passed every check of a whole sign-off run, 27
+in all, with six not applicable: no macros, hardened blocks, frozen start,
+rebuilt views or planted faults, and no antenna rules in the kit. The first
+whole run failed only ``record``, since ``runs/signoff.csv`` had no row for the
+tile yet. The run after it, ``make signoff-lane SIGNOFF_FLAGS=--record``, wrote
+that row and ended in SIGNOFF PASS.
+
+An earlier layout (lane-route-1), made while the functional SDC still
+disabled the test clock mux's dclk arcs, passed the same checks with setup
++31.3 ps and hold +17.1 ps. The crossing entries were written for it, from the
+drafts that a first partial run left in ``crossings/unlisted.toml``.
+
+Flow and run times
+------------------
+
+The back end runs from the placed database to GDS and views in about 1.5
+minutes on 8 threads, each stage started from clean:
+
+============================================= ======
+Stage (make target)                           Wall s
+============================================= ======
+floorplan and placement (``place``)           22
+clock tree and repair (``cts``)               23
+global routing and repair (``grt``)           14
+detailed routing and fill (``route``)         5
+extraction, report, GDS, picture (``final``)  17
+timing models and LEF (``views``)             8
+whole sign-off (``signoff-lane``)             454
+============================================= ======
+
+Checks
+------
+
+======================= ====== =================================================
+Checks                  Result Key figures
+======================= ====== =================================================
+slack                   pass   setup +26.9 ps (func, SS), hold +16.1 ps (func,
+                               FF), hold +16.0 ps (shift, FF), removal +22.4 ps
+                               (shift, FF)
+clocks                  pass   dclk mean arrival 230 ps (SS), skew 22 ps, port
+                               skew 11.8 ps against 47 ps, clock slew 26.7 ps
+                               against 60 ps
+electrical              pass   worst slew 180 ps against 320 ps, no
+                               capacitance miss
+sdc, constrained        pass   periods, derates and port budgets no easier than
+                               the specification's; nothing unconstrained
+exceptions              pass   8 exceptions with reasons, 2,116 excepted
+                               endpoints
+corners, parasitics     pass   SS, TT and FF, every loaded net extracted
+crossings               pass   5,832 crossings, all listed (handshake,
+                               qualified data, reset synchronizers, test-mode
+                               resets)
+equiv, rtl              pass   3,149 registers and 84 outputs proved, scan_en
+                               at 0
+structure               pass   no latch, loop, constant output or undriven net
+placement               pass   utilization 62.5%, 27,637 cells, taps within
+                               12.4 um
+routing                 pass   0 router violations, 0 opens or shorts, nothing
+                               above M6, 140,850 um of wire
+drc                     pass   0 markers beyond the stock classes (13,165 stock
+                               markers in 10 rules, on 36 of 77 windows)
+lvs                     pass   0 opens, shorts or unlabelled ports of 350
+grid, ir                pass   static drop 0.35% on VDD and 0.30% on VSS,
+                               against 1%
+power                   pass   15.19 mW at TT on the workload (clock 1.84 mW,
+                               leakage 0.027 mW)
+bench, gatesim          pass   25 symbols a cycle, latency 5 stages, on the RTL
+                               and both netlists
+coverage, mutants       pass   98.4% of lines, 96.8% of branches, 96.7% of
+                               mutants
+======================= ====== =================================================
+
+Lines from the reports::
+
+  slack  setup/func/SS   0.026911 ns, u_adapt.u_terms.level_terms[17]/QN to u_adapt.u_sums.sums[10]/D
+  slack  hold/func/FF    0.016051 ns, u_adapt.u_sums.sums[16]/QN to dec_data[20]/SI
+  slack  hold/shift/FF   0.015967 ns, u_node.g_level[0].u_level.value[5]/QN to dec_data[13]/SI
+  clocks port_skew/func/SS/dclk  0.011374 ns (at most 0.04705); 0 of 2937 port registers over
+  ir     drop/VDD  0.34829 % (at most 1), 2.44 mV at clkbuf_leaf_16__03162_
+  drc    note: 13165 markers lie in 10 rules that stock blocks break too, and are not judged
+
+Flow against sign-off
+---------------------
+
+The final netlist holds 7.9% SLVT cells (70.0% RVT, 22.1% LVT), against the
+specification's 35% at most, and the dclk tree is LVT throughout.
+
+The flow's own timing of the final layout, with each scene given the
+extracted SPEF, read setup 19.2 ps at SS and hold 16.3 ps at FF. Sign-off
+read 26.9 ps and 16.1 ps. Hold repair aims 20 ps past zero, and about 4 ps of
+that went in routing, so the margin is not to be cut further while the top
+reads the tile's hold a few ps worse in flat timing.
+
+Not checked by this run: flat timing of the tile inside the top, and the
+timing views against the routed layout (the top's own run reads them).
