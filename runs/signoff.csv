@@ -2,9 +2,9 @@ name,figure,value
 dfe_lane,bench_cycles,28855
 dfe_lane,bench_latency_cycles,5
 dfe_lane,bench_symbols_per_cycle,25
-dfe_lane,cell_area_um2,3741.23
-dfe_lane,core_area_um2,6039.5
-dfe_lane,die_area_um2,6389.19
+dfe_lane,cell_area_um2,3753.72
+dfe_lane,core_area_um2,6747.19
+dfe_lane,die_area_um2,7116.59
 dfe_lane,excepted_endpoints,2116
 dfe_lane,exceptions,8
 dfe_lane,hold_slack_ns,0.015967

@@ -35,6 +35,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 # The outline follows from the cell area once the flops are scan flops
 # (outline.tcl): 56% utilization, 1.6 times as tall as wide.
 export TILE_UTILIZATION = 56
+# The tree, timing repair and hold repair add cells after the floorplan. On
+# the first routed tile (lane-route-2) the final cells and taps came to 1.116
+# times the scan netlist's area, which left 62.5% instead of 56%, so the
+# outline is sized for the area expected at the end.
+export TILE_LAYOUT_GROWTH = 1.116
 export TILE_ASPECT = 1.6
 export TILE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
