@@ -236,6 +236,16 @@ early: build/flow/dfe_lane/placed.def
 ci: function
 	$(MAKE) --no-print-directory place check-layout check-layout-fails equivalence early LEVEL=dfe_lane
 
+# Small copies of the layout pictures for the documents (ImageMagick)
+.PHONY: pictures
+pictures:
+	mkdir -p doc/images
+	convert build/flow/dfe_lane/final.png -resize 360x -strip doc/images/dfe_lane_final.png
+	if [ -f build/flow_top/dfe_top/final.png ]; then \
+	  convert build/flow_top/dfe_top/final.png -resize 900x -strip doc/images/dfe_top_final.png; fi
+	if [ -f build/flow_top/dfe_top/placed.png ]; then \
+	  convert build/flow_top/dfe_top/placed.png -resize 900x -strip doc/images/dfe_top_placed.png; fi
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)
