@@ -185,6 +185,7 @@ def pin_edge(pin, die):
 
 def check(args):
     targets = TARGETS[args.level]
+    stage = args.stage
     settings = read_settings(args.config)
     macros = read_lef(args.lef)
     layout = read_def(args.def_file)
@@ -222,11 +223,17 @@ def check(args):
                 area += macro["size"][0] * macro["size"][1]
         checks.expect(not missing, "every cell has a LEF view", f"no LEF view of {sorted(missing)[:5]}")
         utilization = 100.0 * area / (core_width * core_height)
-        low, high = (targets["utilization_pct"] + bound for bound in UTILIZATION_ALLOWANCE)
+        # The outline is sized for the target at the end, so a placed layout,
+        # before the tree and hold repair, sits lower by the expected growth.
+        expected = targets["utilization_pct"]
+        if stage == "placed":
+            expected /= float(settings.get("TILE_LAYOUT_GROWTH", "1.0"))
+        low, high = (expected + bound for bound in UTILIZATION_ALLOWANCE)
         checks.expect(low <= utilization <= high,
-                      f"utilization {utilization:.1f}% (outline set at {targets['utilization_pct']:.0f}%)",
-                      f"utilization is {utilization:.1f}%, outside {low:.0f} to {high:.0f}% "
-                      f"for an outline set at {targets['utilization_pct']:.0f}%")
+                      f"utilization {utilization:.1f}% ({expected:.1f}% expected when {stage}, "
+                      f"outline set at {targets['utilization_pct']:.0f}% at the end)",
+                      f"utilization is {utilization:.1f}%, outside {low:.1f} to {high:.1f}% "
+                      f"when {stage}, for an outline set at {targets['utilization_pct']:.0f}% at the end")
         checks.expect(settings.get("TILE_UTILIZATION") == f"{targets['utilization_pct']:.0f}",
                       "TILE_UTILIZATION is the target",
                       f"TILE_UTILIZATION is {settings.get('TILE_UTILIZATION')}, "
@@ -406,6 +413,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the placed or routed layout")
     parser.add_argument("--config", required=True, help="the level's layout settings (config.mk)")
     parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF files")
+    parser.add_argument("--stage", choices=("placed", "final"), default="placed",
+                        help="the layout's stage, which sets the utilization expected")
     args = parser.parse_args()
 
     for path in [args.def_file, args.config] + args.lef:
