@@ -1,5 +1,5 @@
 # Top: sign-off configuration
-include = ["signoff/dfe_top.limits.toml"]
+include = ["signoff/dfe_top.limits.toml", "signoff/dfe_top.ports.toml"]
 design = "designs/dfe_top.json"
 
 [files]
