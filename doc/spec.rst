@@ -369,7 +369,11 @@ cells, so the clock network keeps its Vt in the leakage-recovery ECO.
 
 rclk is an ordinary balanced tree from the west edge to the ring root and the
 eight tile ``rclk`` pins. In test mode each level clocks its rclk domain from
-dclk, and both run at 100 MHz in mode ``shift``.
+dclk, and both run at 100 MHz in mode ``shift``. The top's test clock mux
+drives the tiles' ``rclk`` pins as well as the ring root. The tile's own mux
+already selects dclk in test mode, but the tile's timing view times its ring
+pins against its ``rclk`` pin, and that pin must carry a clock in mode
+``shift`` for the top to time them.
 
 Power
 -----

@@ -44,7 +44,7 @@ module dfe_top (
   logic [1:0]       cap_state;
   logic             cap_busy;
 
-  // Test clock for the ring domain
+  // Test clock for the ring domains of the top and the tiles
   clock_mux u_rclk_mux (
     .clk_func   (rclk),
     .clk_test   (dclk),
@@ -113,7 +113,7 @@ module dfe_top (
   // Lane tiles, chained on the ring in lane order
   dfe_lane u_lane0 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[199:0]),
@@ -132,7 +132,7 @@ module dfe_top (
 
   dfe_lane u_lane1 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[399:200]),
@@ -151,7 +151,7 @@ module dfe_top (
 
   dfe_lane u_lane2 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[599:400]),
@@ -170,7 +170,7 @@ module dfe_top (
 
   dfe_lane u_lane3 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[799:600]),
@@ -189,7 +189,7 @@ module dfe_top (
 
   dfe_lane u_lane4 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[999:800]),
@@ -208,7 +208,7 @@ module dfe_top (
 
   dfe_lane u_lane5 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[1199:1000]),
@@ -227,7 +227,7 @@ module dfe_top (
 
   dfe_lane u_lane6 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[1399:1200]),
@@ -246,7 +246,7 @@ module dfe_top (
 
   dfe_lane u_lane7 (
     .dclk          (dclk),
-    .rclk          (rclk),
+    .rclk          (rclk_top),
     .drst_n        (drst_n),
     .rrst_n        (rrst_n),
     .smp_data      (feed_data[1599:1400]),
