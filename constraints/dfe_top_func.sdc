@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 200 [get_clocks rclk]
 # to each tile's ring node, and the reset synchronizers drive the resets.
 set_case_analysis 0 [get_ports scan_mode]
 
+# scan_en is held at 0 in use, so every flop takes D and the clock gates
+# follow their enables. The shift paths and scan_en's own budget are timed
+# in the shift mode, where scan_en is free.
+set_case_analysis 0 [get_ports scan_en]
+
 # Derates
 # The SRAMs have a typical view only, so they take 10%.
 set_timing_derate -early 0.95
@@ -27,8 +32,9 @@ set_load 4 [all_outputs]
 # Port budgets
 # The front end and FEC budgets and the ring's are the specification's.
 # The scan ports get the share of the clock that the pattern generator and
-# the signature register take in shift mode, 40% on each side. scan_en is
-# held at 0 in use, but is timed so that the shift paths get hold repair.
+# the signature register take in shift mode, 40% on each side. scan_en
+# takes the scan inputs' budget too, though the case analysis above holds
+# it, so that its budget reads the same in both modes.
 source /opt/signoff/sdc.tcl
 set dclk_edge [at_mean_arrival dclk]
 set rclk_edge [at_mean_arrival rclk]
@@ -41,15 +47,10 @@ set decoder [get_ports {fec_data[*] fec_valid[*]}]
 set_output_delay {*}$dclk_edge -max 470 $decoder
 set_output_delay {*}$dclk_edge -min 0 $decoder
 
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$dclk_edge -max 376 $scan_inputs
 set_input_delay {*}$dclk_edge -min 0 $scan_inputs
 
-# scan_en is static in this mode, and its tree spans the die to the eight
-# tiles. It is timed here with the whole cycle so that the tree is built and
-# the shift paths get hold repair; its own budget is the shift mode's.
-set_input_delay {*}$dclk_edge -max 0 [get_ports scan_en]
-set_input_delay {*}$dclk_edge -min 0 [get_ports scan_en]
 set_output_delay {*}$dclk_edge -max 376 [get_ports {scan_out[*]}]
 set_output_delay {*}$dclk_edge -min 0 [get_ports {scan_out[*]}]
 
