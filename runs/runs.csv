@@ -24,3 +24,4 @@ lane-cts-2,2026-12-22,8e51997+,dfe_lane,clock tree,13.0,0.0,20.0,,,3770.8,62.44,
 lane-route-1,2026-12-22,8e51997+,dfe_lane,sign-off,31.3,0.0,17.1,0,0,3739.9,62.45,27712
 lane-route-2,2026-12-22,cec9db8+,dfe_lane,sign-off,26.9,0.0,16.0,0,0,3741.2,62.47,27637
 lane-route-3,2026-12-22,460d096+,dfe_lane,GDS and whole sign-off,28.8,0.0,16.9,0,0,3753.7,56.13,27732
+lane-route-4,2026-12-22,a45152b+,dfe_lane,GDS and whole sign-off (SIGNOFF PASS),24.5,0.0,15.6,0,0,3751.7,56.10,27761

@@ -1,6 +1,44 @@
 Lane tile sign-off
 ==================
 
+Scan outputs gated with scan_en (lane-route-4)
+----------------------------------------------
+
+A whole run on the tile as it was rebuilt from a clean build folder failed
+``gatesim``, ``power`` and ``ir``. Every bench run on the final netlist stopped
+at the same line::
+
+  [33000] ERROR workload: scan_out is fff with scan_mode at 0
+
+The RTL ties ``scan_out`` to 0, and the bench holds the tile to that, but the
+stitched layout drove each ``scan_out`` straight from the last flop of its
+chain. The earlier whole runs had passed ``gatesim`` on the same stitch, and
+we did not trace why. ``power`` and ``ir`` take their activity from the same
+workload run, so they failed with it.
+
+The stitch now puts an AND gate with ``scan_en`` ahead of each ``scan_out``
+(``scan_out_gate_0`` to ``_11``), so the port stays at 0 in use, as the RTL
+says, and the tile's timing view keeps its arcs from dclk to ``scan_out``,
+which the top's shift mode times. ``scripts/check_layout.py`` follows the
+chains through these gates and through the hold buffers of a routed layout.
+The next whole run (``make signoff-lane SIGNOFF_FLAGS=--record``) ended in
+SIGNOFF PASS with 27 checks passed:
+
+=================== ============ ============
+Figure              lane-route-3 lane-route-4
+=================== ============ ============
+setup, func, SS     +28.8 ps     +24.5 ps
+hold, FF            +16.9 ps     +15.6 ps
+dclk insertion      219 ps       239 ps
+dclk skew           27 ps        20 ps
+IR drop             0.41%        0.36%
+power (TT)          15.14 mW     15.16 mW
+cell area           3,754 um2    3,752 um2
+utilization         56.1%        56.1%
+=================== ============ ============
+
+The rest of this record describes the runs before it.
+
 The routed tile (lane-route-2) passed every check of a whole sign-off run, 27
 in all, with six not applicable: no macros, hardened blocks, frozen start,
 rebuilt views or planted faults, and no antenna rules in the kit. The first

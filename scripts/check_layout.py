@@ -346,11 +346,13 @@ def check(args):
     for net, connections in layout["nets"].items():
         for inst, pin in connections:
             cell = layout["components"].get(inst, {}).get("cell", "")
-            if pin == "SI" or (pin == "A" and re.match(r"(BUF|INV)", cell)):
+            if pin == "SI" or (pin == "A" and re.match(r"(BUF|INV|HB)", cell)) \
+                    or (pin == "A" and inst.startswith("scan_out_gate_")):
                 loads[net].append((inst, pin))
 
     # The next flop along a chain from a net, or the port where it leaves,
-    # through the buffer and inverter trees that repair puts in
+    # through the buffer and inverter trees that repair puts in and the
+    # gate with scan_en ahead of each scan_out
     def follow(net):
         found = []
         frontier = [net]

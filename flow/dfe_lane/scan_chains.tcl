@@ -150,8 +150,10 @@ for {set c 0} {$c < $chains} {incr c} {
 }
 
 # Stitching
-# SI of each flop takes the QN net of the one before it; the chain's
-# scan_out port leaves its tie cell and takes the last QN.
+# SI of each flop takes the QN net of the one before it. The chain's
+# scan_out port leaves its tie cell and takes the last QN through an AND
+# gate with scan_en, so that scan_out stays at 0 in use, as in the RTL,
+# and the tile's timing view keeps its arcs from dclk to scan_out.
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -162,6 +164,7 @@ proc output_net {inst} {
     return $net
 }
 
+set scan_enable [[$block findBTerm scan_en] getNet]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set c 0} {$c < $chains} {incr c} {
     set order [lindex $orders $c]
@@ -189,7 +192,12 @@ for {set c 0} {$c < $chains} {incr c} {
             odb::dbNet_destroy $old
         }
     }
-    $port connect $net
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$c]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $scan_enable
+    set gated [odb::dbNet_create $block scan_out_gated_$c]
+    [$gate findITerm Y] connect $gated
+    $port connect $gated
 
     puts $record "chain $c length [llength $order] junctions $junctions"
     foreach flop $order { puts $record "  [$flop getName] [domain $flop]" }
@@ -197,4 +205,5 @@ for {set c 0} {$c < $chains} {incr c} {
         $c [llength $order] $junctions [[lindex $order end] getName]]
 }
 close $record
+global_connect
 puts "Scan: [llength $flops] flops in $chains chains, [dict size $ring_domain] of them on rclk, [dict size $receivers] take data from the other clock"
