@@ -1,29 +1,42 @@
 # The top's tool command lines: synthesis (gatesyn) with the tile as a black
-# box, the tile's views (laypnr), and floorplan and placement in the stock
-# flow run by laypnr.
+# box, and the layout in the stock flow run by laypnr, from floorplan to GDS.
 #
-#   make top-synth | top-abstract | top-floorplan | top-place
+#   make top-synth | top-floorplan | top-place | top-cts | top-grt | top-route
+#   make top-final | signoff-top | flat-timing | flat-timing-fails
 #
 # The layout's settings and hooks are in flow/dfe_top. Outputs go to
-# build/flow_top; the tile's views are read from the tile's placed database.
-# The executables, libraries and folders (SYNTH_EXE, PNR_EXE, PNR_FLOW_VARS,
-# SYNTH_LIBS, SYNTH_DONT_USE, SYNTH_LEAK_PRICE, FLOW_HOME, SIGNOFF_DIR) are
-# those of tools/tools.mk and the Makefile.
+# build/flow_top. The executables, libraries and folders (SYNTH_EXE, PNR_EXE,
+# PNR_FLOW_VARS, SYNTH_LIBS, SYNTH_DONT_USE, SYNTH_LEAK_PRICE, FLOW_HOME,
+# SIGNOFF_DIR) are those of tools/tools.mk and the Makefile.
 
 TOP_BUILD_ROOT ?= build/flow_top
 TOP_BUILD ?= $(TOP_BUILD_ROOT)/dfe_top
-TOP_VIEWS ?= $(TOP_BUILD_ROOT)/tile_views
 TOP_SDC ?= constraints/dfe_top_func.sdc
+TOP_SHIFT_SDC ?= constraints/dfe_top_shift.sdc
 TOP_THREADS ?= 8
 TOP_PIN = taskset -c 0-$(shell expr $(TOP_THREADS) - 1)
 
 # Tile views
-# The tile's placed database and chain record come from the tile's build.
+# The routed tile's abstract, its Liberty of each corner, its GDS and chain
+# record, from the tile's own build. Where a view is missing, the tile's
+# target writes them; views at hand are never remade from here.
 TOP_TILE_BUILD ?= build/flow/dfe_lane
-TOP_TILE_DB ?= $(TOP_TILE_BUILD)/layout/results/asap7/dfe_lane/base/3_5_place_dp.odb
+TOP_TILE_VIEWS ?= $(TOP_TILE_BUILD)/views
+TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/dfe_lane.lef
+TOP_TILE_LIB_SS ?= $(TOP_TILE_VIEWS)/dfe_lane_SS.lib
+TOP_TILE_LIB_TT ?= $(TOP_TILE_VIEWS)/dfe_lane_TT.lib
+TOP_TILE_LIB_FF ?= $(TOP_TILE_VIEWS)/dfe_lane_FF.lib
+TOP_TILE_GDS ?= $(TOP_TILE_BUILD)/final.gds
+TOP_TILE_NETLIST ?= $(TOP_TILE_BUILD)/final.v
 TOP_TILE_CHAINS ?= $(TOP_TILE_BUILD)/scan_chains.txt
-TOP_TILE_LEF ?= $(TOP_VIEWS)/dfe_lane.lef
-TOP_TILE_LIBS ?= $(TOP_VIEWS)/dfe_lane_slow.lib
+TOP_TILE_FILES = $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_TT) $(TOP_TILE_LIB_FF) \
+  $(TOP_TILE_GDS) $(TOP_TILE_CHAINS)
+
+.PHONY: top-tile-views
+top-tile-views:
+	@for file in $(TOP_TILE_FILES); do test -s $$file || missing=1; done; \
+	  if [ -n "$$missing" ]; then $(MAKE) --no-print-directory views LEVEL=dfe_lane; fi
+	@for file in $(TOP_TILE_FILES); do test -s $$file || { echo "top: $$file is missing"; exit 1; }; done
 
 # Content stamps
 # A stamp changes only when its inputs' names or content do, so a stage that
@@ -55,7 +68,7 @@ TOP_CELL_LEFS = $(foreach vt,R L SL,$(TOP_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220
 TOP_RTL = rtl/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SYNTH_LIBS = $(SYNTH_LIBS) $(TOP_ASAP7)/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: top-synth top-abstract top-floorplan top-place
+.PHONY: top-synth top-floorplan top-place
 
 top-synth: $(TOP_BUILD)/synth.v
 
@@ -78,37 +91,6 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp
 	  $(TOP_BUILD)/synth/cells.txt | sort > $(TOP_BUILD)/synth/counts.txt
 	@cat $(TOP_BUILD)/synth/counts.txt
 
-# Tile views, one laypnr session a corner
-# The views' SDC is the tile's functional one without set_driving_cell. The
-# views are written again when the tile's placed database is newer; while
-# the tile's flow rewrites it, the views at hand serve.
-top-abstract: $(TOP_VIEWS)/dfe_lane.lef $(TOP_VIEWS)/dfe_lane_typical.lib $(TOP_VIEWS)/dfe_lane_fast.lib
-
-$(TOP_VIEWS)/dfe_lane_views.sdc: constraints/dfe_lane_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-
-TOP_TILE_DB_NOW = $(wildcard $(TOP_TILE_DB))
-
-$(TOP_VIEWS)/dfe_lane.lef $(TOP_VIEWS)/dfe_lane_slow.lib &: $(TOP_TILE_DB_NOW) $(TOP_VIEWS)/dfe_lane_views.sdc flow/dfe_top/tile_views.tcl
-	$(call top_view,slow,SS)
-
-$(TOP_VIEWS)/dfe_lane_typical.lib: $(TOP_TILE_DB_NOW) $(TOP_VIEWS)/dfe_lane_views.sdc flow/dfe_top/tile_views.tcl
-	$(call top_view,typical,TT)
-
-$(TOP_VIEWS)/dfe_lane_fast.lib: $(TOP_TILE_DB_NOW) $(TOP_VIEWS)/dfe_lane_views.sdc flow/dfe_top/tile_views.tcl
-	$(call top_view,fast,FF)
-
-# $(call top_view,CORNER,LIBRARY CORNER)
-define top_view
-	VIEW_CORNER=$(1) VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_TILE_DB=$(abspath $(TOP_TILE_DB)) \
-	  VIEW_SDC=$(abspath $(TOP_VIEWS)/dfe_lane_views.sdc) VIEW_LIBS="$(call top_corner_libs,$(2))" \
-	  TECH_LEF=$(TOP_ASAP7)/lef/asap7_tech_1x_201209.lef VIEW_CELL_LEFS="$(TOP_CELL_LEFS)" \
-	  VIEW_RC_TCL=$(TOP_ASAP7)/setRC.tcl \
-	  $(TOP_PIN) $(PNR_EXE) -threads $(TOP_THREADS) -exit flow/dfe_top/tile_views.tcl > $(TOP_VIEWS)/$(1).log 2>&1 \
-	  || { tail -20 $(TOP_VIEWS)/$(1).log; exit 1; }
-endef
-
 # Layout
 # The stock flow runs in laypnr from the synthesized netlist through global
 # and detailed placement; export.tcl repairs setup and reports, and openroad
@@ -118,18 +100,24 @@ TOP_RESULTS = $(TOP_LAYOUT_WORK)/results/asap7/dfe_top/base
 TOP_FLOW = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/dfe_top/config.mk) WORK_HOME=$(abspath $(TOP_LAYOUT_WORK)) \
   TOP_BUILD=$(abspath $(TOP_BUILD)) TOP_SDC=$(abspath $(TOP_SDC)) \
-  TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIBS="$(abspath $(TOP_TILE_LIBS))" \
-  TOP_TILE_CHAINS=$(abspath $(TOP_TILE_CHAINS)) NUM_CORES=$(TOP_THREADS) $(PNR_FLOW_VARS)
+  TOP_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) \
+  TOP_TILE_LIB_SS=$(abspath $(TOP_TILE_LIB_SS)) TOP_TILE_LIB_TT=$(abspath $(TOP_TILE_LIB_TT)) \
+  TOP_TILE_LIB_FF=$(abspath $(TOP_TILE_LIB_FF)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
+  TOP_TILE_CHAINS=$(abspath $(TOP_TILE_CHAINS)) TOP_TOOL_HOOKS=$(abspath tools/hooks) \
+  NUM_CORES=$(TOP_THREADS) $(PNR_FLOW_VARS)
 
-TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) \
-  flow/dfe_top/config.mk flow/dfe_top/outline.tcl flow/dfe_top/floorplan.tcl flow/dfe_top/pdn.tcl
-TOP_PLACE_INPUTS = $(TOP_TILE_CHAINS) flow/dfe_top/scan_chains.tcl flow/dfe_top/export.tcl \
+# The tile's views count in the stamps by their content alone: as make
+# prerequisites they would pull in the tile's own flow through the
+# Makefile's rules for them.
+TOP_FLOORPLAN_INPUTS = $(TOP_BUILD)/synth.v $(TOP_SDC) flow/dfe_top/config.mk \
+  flow/dfe_top/outline.tcl flow/dfe_top/floorplan.tcl flow/dfe_top/pdn.tcl
+TOP_PLACE_INPUTS = flow/dfe_top/scan_chains.tcl flow/dfe_top/export.tcl \
   flow/dfe_top/picture.tcl flow/dfe_top/gates.tcl
 
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_BUILD)/floorplan.stamp: $(TOP_FLOORPLAN_INPUTS) top-force
-	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_SDC))
+$(TOP_BUILD)/floorplan.stamp: top-tile-views $(TOP_FLOORPLAN_INPUTS) top-force
+	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS) $(TOP_TILE_LEF) $(TOP_TILE_LIB_SS) $(TOP_TILE_LIB_FF),$(TOP_SDC))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	rm -rf $(TOP_LAYOUT_WORK)
@@ -140,8 +128,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 
 top-place: $(TOP_BUILD)/placed.def
 
-$(TOP_BUILD)/place.stamp: $(TOP_PLACE_INPUTS) top-force
-	$(call top_stamp,$(TOP_PLACE_INPUTS),$(TOP_TILE_CHAINS))
+$(TOP_BUILD)/place.stamp: top-tile-views $(TOP_PLACE_INPUTS) top-force
+	$(call top_stamp,$(TOP_PLACE_INPUTS) $(TOP_TILE_CHAINS),$(TOP_TILE_CHAINS))
 
 # The gates run last, so that a failing run still leaves its reports and
 # picture; the DEF is then removed, so that make runs the placement again.
@@ -154,3 +142,59 @@ $(TOP_BUILD)/placed.def: $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/place.stamp
 	@cat $(TOP_BUILD)/place/figures.txt
 	$(TOP_FLOW) run RUN_SCRIPT=$(abspath flow/dfe_top/gates.tcl) RUN_LOG_NAME_STEM=3_8_gates \
 	  || { rm -f $@; exit 1; }
+
+# Clock tree, routing and the final layout
+# Each stage's figures go to TOP_BUILD/STAGE/figures.txt. The clock tree
+# starts from the placement that export.tcl repaired.
+TOP_CTS_INPUTS = $(TOP_SHIFT_SDC) flow/dfe_top/clock_tree.tcl flow/dfe_top/clock_tree_done.tcl \
+  flow/dfe_top/clock_arrival.tcl flow/dfe_top/modes.tcl flow/dfe_top/figures.tcl flow/dfe_top/parasitics.tcl \
+  tools/hooks/top_clock_trunk.tcl
+TOP_ROUTE_INPUTS = flow/dfe_top/global_route.tcl flow/dfe_top/global_route_figures.tcl \
+  flow/dfe_top/route_repair.tcl tools/hooks/top_global_route.tcl tools/hooks/top_route_repair.tcl
+TOP_FINAL_INPUTS = flow/dfe_top/final_report.tcl flow/dfe_top/final.tcl flow/dfe_top/final_picture.tcl
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_BUILD)/final.def
+
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/place.stamp $(TOP_CTS_INPUTS) top-force
+	$(call top_stamp,$(TOP_BUILD)/place.stamp $(TOP_CTS_INPUTS),cts)
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/placed.def $(TOP_BUILD)/cts.stamp
+	cp $(TOP_RESULTS)/3_6_place_repaired.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_place.sdc
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+	@cat $(TOP_BUILD)/cts/figures.txt
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/cts.stamp $(TOP_ROUTE_INPUTS) top-force
+	$(call top_stamp,$(TOP_BUILD)/cts.stamp $(TOP_ROUTE_INPUTS),route)
+
+# Global routing alone, to judge a change before detailed routing
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/route.stamp
+	$(TOP_FLOW) do-5_1_grt
+	awk '/GRT-0096/ { report = 1 } report && /^Total/ { print "routing_usage_pct", $$4 + 0; \
+	  print "routing_overflow", $$NF; exit }' $(TOP_LAYOUT_WORK)/logs/asap7/dfe_top/base/5_1_grt.log \
+	  >> $(TOP_BUILD)/grt/figures.txt
+	@cat $(TOP_BUILD)/grt/figures.txt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final layout: extraction and report, the GDS merged with the tile's,
+# and the files that sign-off reads; openroad draws the picture
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.stamp $(TOP_FINAL_INPUTS) top-force
+	$(call top_stamp,$(TOP_BUILD)/route.stamp $(TOP_FINAL_INPUTS) $(TOP_TILE_GDS),final)
+
+$(TOP_BUILD)/final.def: $(TOP_RESULTS)/5_route.odb $(TOP_BUILD)/final.stamp
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/final.def.new
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/final.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_BUILD)/final.spef
+	mv $(TOP_BUILD)/final.def.new $@
+	QT_QPA_PLATFORM=offscreen $(TOP_FLOW) run OPENROAD_EXE=$$(command -v openroad) \
+	  RUN_SCRIPT=$(abspath flow/dfe_top/final_picture.tcl) RUN_LOG_NAME_STEM=6_picture
+	@cat $(TOP_BUILD)/final/figures.txt
