@@ -7,9 +7,10 @@ export PLATFORM = asap7
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 # Netlist and constraints
-# TOP_BUILD (the top's build folder), TOP_SDC (its functional constraints),
-# TOP_TILE_LEF, TOP_TILE_LIBS and TOP_TILE_CHAINS (the tile's views and chain
-# record) come from the project's make files.
+# TOP_BUILD (the top's build folder), TOP_SDC and TOP_SHIFT_SDC (its
+# constraints by mode), and the tile's views (TOP_TILE_LEF, TOP_TILE_LIB_SS,
+# _TT and _FF, TOP_TILE_GDS, TOP_TILE_CHAINS) come from the project's make
+# files.
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth.v
 export SDC_FILE = $(TOP_SDC)
 
@@ -22,10 +23,19 @@ export ASAP7_USE_VT = RVT LVT SLVT
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Hardened tile and SRAMs
-# The SRAM has a typical view only, which the SDC derates by 10%.
+# The tile is the routed one, with its Liberty of the same corner in each
+# scene. The SRAM has a typical view only, which the SDC derates by 10%, and
+# no layout: it stays a black box in the GDS.
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+SRAM_LIB = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(TOP_TILE_LEF) $(ASAP7_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(TOP_TILE_LIBS) $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LIBS = $(TOP_TILE_LIB_SS) $(SRAM_LIB)
+export ADDITIONAL_GDS = $(TOP_TILE_GDS)
+
+# Repairs see both sign-off corners, SS for setup and FF for hold
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_TILE_LIB_SS) $(SRAM_LIB)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_TILE_LIB_FF) $(SRAM_LIB)
 
 # Floorplan
 # outline.tcl sizes the die from the tile and the SRAM; the bands are in um.
@@ -36,7 +46,9 @@ export TOP_CHANNEL = 10
 export TOP_CHANNEL_MAX = 12
 export TOP_WEST_MARGIN = 25
 export TOP_EAST_MARGIN = 12
-export TOP_FEEDER_STRIP = 12.96
+# The feeder strip carries the capture buffer's lane select across the die on
+# M2, M4 and M6. At 12.96 um it overflowed by 13,000 tracks at global route.
+export TOP_FEEDER_STRIP = 19.44
 export TOP_SRAM_CHANNEL = 9
 export TOP_OUTPUT_STRIP = 10.8
 export TOP_CAPTURE_CHANNEL = 19.008
@@ -68,5 +80,45 @@ export GPL_KEEP_OVERFLOW = 0
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
 
+# Clock tree
+# clock_tree.tcl builds dclk's trunk from the southwest corner to the row's
+# centre and the binary tree to the tile pins by hand, in LVT, and hands
+# the register tap, rclk and the gated nets to the tree builder. After the
+# tree, clock_tree_done.tcl hangs the SRAMs on the register tree, balances
+# the registers to the tiles' mean register arrival and reads the port
+# budgets again from the built tree before the repairs.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export TOP_CLOCK_TREE_Y = 14.04
+export TOP_TRUNK_STEP = 110
+export TOP_TRUNK_CELL = BUFx12f_ASAP7_75t_L
+export TOP_CENTRE_CELL = BUFx16f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
+export TOP_BALANCE_TOLERANCE = 10
+export TOP_BALANCE_CELL = BUFx4_ASAP7_75t_L
+
+# The SRAMs' clock comes 50 ps ahead of the registers' mean, from a net of
+# the register tree within 80 um of each pair's buffer.
+export TOP_SRAM_CLOCK_LEAD = 50
+export TOP_SRAM_CLOCK_REACH = 80
+export TOP_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
+
+# Repair
+# Setup and hold are padded past zero, since routing and sign-off's own
+# extraction move both by some ps.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 20
+
+# Global routing
+# Repairs on global routes see both modes again.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_figures.tcl
+
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

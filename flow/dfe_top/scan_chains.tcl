@@ -107,13 +107,58 @@ foreach flop $flops {
     }
 }
 
-# Moves the last flop that may end a chain to its end
+# Moves the last flop that may end a chain to its end: a dclk flop that
+# takes no data from the other clock, since the chain's scan_out or the
+# tile's scan_in is timed on dclk
 proc end_clear {order} {
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-        if {![dict exists $::receivers [[lindex $order $last] getName]]} break
+        set name [[lindex $order $last] getName]
+        if {![dict exists $::receivers $name] && ![dict exists $::ring_domain $name]} break
     }
-    if {$last < 0} { error "scan: a chain holds only crossing receivers" }
+    if {$last < 0} { error "scan: a chain holds no flop that may end it" }
     concat [lreplace $order $last $last] [list [lindex $order $last]]
+}
+
+# Places every rclk flop between two dclk flops, keeping the order of each
+# kind. In the functional mode the shift paths into and out of an rclk flop
+# then cross clocks and have no hold check, where one rclk flop feeding
+# another would need over 200 ps of hold delay for rclk's uncertainty. In
+# test mode both trees carry dclk, and the flow repairs the skew between
+# them in its shift mode. The order starts on a dclk flop, since scan_in is
+# timed on dclk.
+proc interleave {order} {
+    set dclk_flops {}
+    set rclk_flops {}
+    set index 0
+    foreach flop $order {
+        if {[domain $flop] eq "rclk"} {
+            lappend rclk_flops [list $flop $index]
+        } else {
+            lappend dclk_flops [list $flop $index]
+        }
+        incr index
+    }
+    if {[llength $rclk_flops] >= [llength $dclk_flops]} {
+        error "scan: a half column holds [llength $rclk_flops] rclk flops and only [llength $dclk_flops] dclk flops"
+    }
+
+    # Each rclk flop follows the dclk flop below it, or an earlier one where
+    # the dclk flops left would not keep the rest apart
+    set result {}
+    set next 0
+    set count [llength $dclk_flops]
+    for {set i 0} {$i < $count} {incr i} {
+        lappend result [lindex $dclk_flops $i 0]
+        set rclk_left [expr {[llength $rclk_flops] - $next}]
+        if {$rclk_left == 0} continue
+        set dclk_left [expr {$count - $i - 1}]
+        set following [expr {$i + 1 < $count ? [lindex $dclk_flops [expr {$i + 1}] 1] : 1e9}]
+        if {[lindex $rclk_flops $next 1] < $following || $rclk_left >= $dclk_left} {
+            lappend result [lindex $rclk_flops $next 0]
+            incr next
+        }
+    }
+    return $result
 }
 
 # Lengths
@@ -179,25 +224,71 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # The top's own chains
-# The other flops, in eight columns from the west, each climbing the western
-# half of its column and coming back down the eastern half.
-set rest [lsort -integer -index 1 [lmap inst [dict values $free] { list $inst {*}[centre $inst] }]]
+# The other dclk flops form eight columns from the west. The ring root's
+# rclk flops sit together near the middle of the die, too many for one
+# column to keep them apart, so the chains whose columns lie nearest them
+# take them, each up to 45% of its length. Every chain climbs the western
+# half of its column and comes back down the eastern half, with its rclk
+# flops between dclk flops.
+set dclk_rest {}
+set rclk_rest {}
+foreach inst [dict values $free] {
+    if {[domain $inst] eq "rclk"} {
+        lappend rclk_rest [list $inst {*}[centre $inst]]
+    } else {
+        lappend dclk_rest [list $inst {*}[centre $inst]]
+    }
+}
+set dclk_rest [lsort -integer -index 1 $dclk_rest]
+set rclk_rest [lsort -integer -index 1 $rclk_rest]
+
+# Each chain's share of the rclk flops, nearest columns first
+set all_rest [lsort -integer -index 1 [concat $dclk_rest $rclk_rest]]
+set rclk_x [expr {[tcl::mathop::+ {*}[lmap item $rclk_rest { lindex $item 1 }]] / max(1, [llength $rclk_rest])}]
 set start 0
+set distances {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set count [dict get $target $chain]
-    set column [lrange $rest $start [expr {$start + $count - 1}]]
+    set middle [lindex $all_rest [expr {$start + $count / 2}] 1]
+    lappend distances [list $chain [expr {abs($middle - $rclk_x)}]]
     incr start $count
+}
+set left [llength $rclk_rest]
+for {set chain 0} {$chain < 8} {incr chain} { dict set shares $chain 0 }
+foreach item [lsort -real -index 1 $distances] {
+    set chain [lindex $item 0]
+    set share [expr {min($left, int(0.45 * [dict get $target $chain]))}]
+    dict set shares $chain $share
+    incr left -$share
+}
+if {$left} { error "scan: $left rclk flops find no chain" }
+
+set dclk_start 0
+set rclk_start 0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set share [dict get $shares $chain]
+    set count [expr {[dict get $target $chain] - $share}]
+    set column [concat [lrange $dclk_rest $dclk_start [expr {$dclk_start + $count - 1}]] \
+        [lrange $rclk_rest $rclk_start [expr {$rclk_start + $share - 1}]]]
+    incr dclk_start $count
+    incr rclk_start $share
+    set column [lsort -integer -index 1 $column]
     set half [expr {([llength $column] + 1) / 2}]
     set up [lsort -integer -index 2 [lrange $column 0 [expr {$half - 1}]]]
     set down [lsort -integer -decreasing -index 2 [lrange $column $half end]]
-    dict set orders $chain [end_clear [lmap item [concat $up $down] { lindex $item 0 }]]
+    set order [interleave [lmap item [concat $up $down] { lindex $item 0 }]]
+    dict set orders $chain [end_clear $order]
 }
-if {$start != [llength $rest]} { error "scan: [expr {[llength $rest] - $start}] flops left off the chains" }
+if {$dclk_start != [llength $dclk_rest] || $rclk_start != [llength $rclk_rest]} {
+    error "scan: [expr {[llength $dclk_rest] - $dclk_start + [llength $rclk_rest] - $rclk_start}] flops left off the chains"
+}
 
 # Stitching
 # SI of each flop takes the QN net of the flop before it. A top chain's
-# scan_out leaves its tie cell and takes the last QN; a tile chain's scan_in
-# takes the last QN of the flops ahead of it.
+# scan_out leaves its tie cell and takes the last QN through an AND gate
+# with scan_en, so that it stays at 0 in use, as in the RTL; the tiles gate
+# their own. A tile chain's scan_in takes the last QN of the flops ahead of
+# it.
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -217,6 +308,7 @@ proc port_net {name} {
     return $net
 }
 
+set scan_enable [port_net scan_en]
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 104} {incr chain} {
     set order [dict get $orders $chain]
@@ -243,7 +335,12 @@ for {set chain 0} {$chain < 104} {incr chain} {
             }
             if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
         }
-        $port connect $net
+        set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
+        [$gate findITerm A] connect $net
+        [$gate findITerm B] connect $scan_enable
+        set gated [odb::dbNet_create $block scan_out_gated_$chain]
+        [$gate findITerm Y] connect $gated
+        $port connect $gated
         set length [llength $order]
         puts $record "chain $chain length $length top $length inverting [expr {$length % 2}]"
     } else {
@@ -255,6 +352,7 @@ for {set chain 0} {$chain < 104} {incr chain} {
     foreach flop $order { puts $record "  [$flop getName] [domain $flop]" }
 }
 close $record
+global_connect
 
 set all [dict values $lengths]
 puts [format "Scan: %d top flops in 8 chains and ahead of 96 tile chains; chains of %d to %d flops, %d of the flops on rclk" \

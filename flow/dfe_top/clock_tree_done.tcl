@@ -1,0 +1,137 @@
+# After the clock tree: registers balanced to the tiles, the SRAMs on the
+# register tree, port budgets from the built tree, then repair
+
+global top_srams
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] figures.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Balance
+# The top's registers are to meet the tiles' mean register arrival at SS.
+# Where they come early, delay cells go in ahead of the register tap, one at
+# a time, each driving only the next one's input. The SDC is read with the
+# built tree only afterwards, since its port delays refer to the
+# registers' mean arrival.
+set ::clock_tree_built 1
+set tile_mean [tile_register_arrival ss $::env(TOP_TILE_LIB_SS)]
+set top_mean [mean_clock_arrival dclk ss]
+puts [format "Balance: the tiles' registers at %.1f ps, the top's at %.1f ps (SS)" $tile_mean $top_mean]
+set tap [$block findInst dclk_registers]
+set feed [[$tap findITerm A] getNet]
+unset_dont_touch [get_nets [$feed getName]]
+set load [get_pins dclk_registers/A]
+set box [$tap getBBox]
+for {set step 0} {$tile_mean - $top_mean > $::env(TOP_BALANCE_TOLERANCE) && $step < 8} {incr step} {
+    set net [get_nets -of_objects $load]
+    set cell [insert_buffer -net [get_full_name $net] -buffer_cell $::env(TOP_BALANCE_CELL) -load_pins $load \
+        -buffer_name dclk_balance_$step -net_name dclk_balance_net_$step \
+        -location [list [expr {double([$box xMin]) / $dbu - 1.0 - $step}] [expr {double([$box yMin]) / $dbu}]]]
+    set load [get_pins [get_full_name $cell]/A]
+    estimate_parasitics -placement
+    set top_mean [mean_clock_arrival dclk ss]
+    puts [format "Balance: delay cell %d, the top's registers at %.1f ps" [expr {$step + 1}] $top_mean]
+}
+set_dont_touch [get_nets [$feed getName]]
+if {$top_mean - $tile_mean > $::env(TOP_BALANCE_TOLERANCE)} {
+    puts [format "Balance: the top's registers are %.1f ps later than the tiles'" [expr {$top_mean - $tile_mean}]]
+}
+
+# SRAM clocks
+# Each facing pair of SRAMs gets a buffer in the channel between its clock
+# pins, fed from the net of the register tree that brings the pins nearest
+# TOP_SRAM_CLOCK_LEAD before the registers' mean. An SRAM asks 50 ps of hold
+# at its inputs, and the earlier clock gives part of that without delay
+# cells; its setup and read paths have room for it.
+set tree_nets {}
+set frontier [list [$block findNet dclk_registers_net]]
+while {[llength $frontier]} {
+    set net [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        lappend tree_nets [list $out $inst [pin_arrival [$inst getName]/Y ss]]
+        lappend frontier $out
+    }
+}
+set target [expr {$top_mean - $::env(TOP_SRAM_CLOCK_LEAD)}]
+set pairs [dict create]
+foreach name $top_srams {
+    regexp {u_sram[01]_(low|high)} $name -> half
+    dict lappend pairs $half $name
+}
+dict for {half names} $pairs {
+    set pins [lmap name $names { [$block findInst $name] findITerm clk }]
+    set xs [lmap pin $pins { expr {double([[$pin getBBox] xMin]) / $dbu} }]
+    set ys [lmap pin $pins { expr {double([[$pin getBBox] yMin]) / $dbu} }]
+    set x [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_CELL)] dclk_srams_$half]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block dclk_srams_${half}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+
+    # Candidates nearest the target by their driver's arrival are tried,
+    # and the one that brings the pins nearest it is kept
+    set candidates {}
+    foreach item $tree_nets {
+        lassign $item feed driver arrival
+        set box [$driver getBBox]
+        set distance [expr {abs(double([$box xMin]) / $dbu - $x) + abs(double([$box yMin]) / $dbu - $y)}]
+        if {$distance > $::env(TOP_SRAM_CLOCK_REACH)} continue
+        lappend candidates [list [expr {abs($arrival + 30.0 - $target)}] $feed]
+    }
+    if {![llength $candidates]} { error "SRAM clock: no net of the register tree within $::env(TOP_SRAM_CLOCK_REACH) um of ($x, $y)" }
+    set best {}
+    set input [$buffer findITerm A]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 11] {
+        set feed [lindex $candidate 1]
+        if {[$input getNet] ne "NULL"} { $input disconnect }
+        $input connect $feed
+        estimate_parasitics -placement
+        set reached [expr {([pin_arrival [lindex $names 0]/clk ss] + [pin_arrival [lindex $names 1]/clk ss]) / 2}]
+        if {![llength $best] || abs($reached - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($reached - $target)}] $feed $reached]
+        }
+    }
+    lassign $best gap feed reached
+    $input disconnect
+    $input connect $feed
+    $buffer setDoNotTouch 1
+    puts [format "SRAM clock: %s pair on %s, at %.1f ps (SS) against %.1f ps" $half [$feed getName] $reached $target]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Port budgets from the built tree, both modes
+top_modes
+estimate_parasitics -placement
+top_figures cts_tree
+
+repair_timing_helper -setup
+
+# Hold, with the HB delay cells, which the platform's bar on weak cells also
+# holds. They are barred again afterwards, since setup and area repairs
+# would take them for small plain buffers.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
+
+# Hold cells on paths shared with the reset's long wires cost setup, which
+# a second pass wins back
+repair_timing_helper -setup
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+top_figures cts
