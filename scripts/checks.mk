@@ -1,7 +1,9 @@
-# Checks of a placed or routed level: scan, four-state reset, threshold mix
+# Checks of a placed or routed level: scan, four-state reset, threshold mix,
+# and the routed top's flat timing
 #
 #   make scan-sim | xstate | vt-mix [LEVEL=dfe_lane|dfe_top]
-#   make scan-sim-fails | xstate-fails | vt-mix-fails | checks-fails
+#   make flat-timing
+#   make scan-sim-fails | xstate-fails | vt-mix-fails | checks-fails | flat-timing-fails
 #
 # A -fails target passes only when its check rejects the bad case in
 # tests/cases for the expected reason. The simulator's command lines are in
@@ -175,3 +177,96 @@ vt-mix-fails:
 
 .PHONY: checks-fails
 checks-fails: scan-sim-fails xstate-fails vt-mix-fails
+
+# Flat timing across the hierarchy
+# The top's netlist with the tile's netlist and SPEF under every u_laneN, in
+# sta, one session a mode and corner, four side by side. The routed views
+# are the inputs; FLAT_SKIP_TOP_SPEF=yes runs without the top's SPEF while
+# the top is not routed, and then fails.
+FLAT_WORK ?= $(CHECKS_OUT)/flat_timing/check
+FLAT_STA ?= sta
+FLAT_JOBS ?= 4
+FLAT_THREADS ?= 1
+FLAT_SESSIONS_ALL := func_ss func_ff shift_ss shift_ff
+FLAT_SESSIONS ?= $(FLAT_SESSIONS_ALL)
+FLAT_INSERTION_LIMIT_PS ?= 595
+FLAT_SKEW_LIMIT_PS ?= 100
+
+FLAT_TILE_NETLIST ?= build/flow/dfe_lane/final.v
+FLAT_TILE_SPEF ?= $(firstword $(wildcard build/flow/dfe_lane/final.spef) \
+  build/flow/dfe_lane/layout/results/asap7/dfe_lane/base/6_final.spef)
+FLAT_TOP_NETLIST ?= build/flow_top/dfe_top/final.v
+FLAT_TOP_SPEF ?= build/flow_top/dfe_top/final.spef
+FLAT_SKIP_TOP_SPEF ?= no
+FLAT_TOP_SPEF_USED = $(if $(filter yes,$(FLAT_SKIP_TOP_SPEF)),,$(FLAT_TOP_SPEF))
+
+FLAT_LIB_DIR := $(CHECKS_CELL_DIR)/lib/NLDM
+FLAT_SRAM_LIB ?= $(FLAT_LIB_DIR)/fakeram_256x128.lib
+# $(call flat_libs,SS|FF)
+flat_libs = $(foreach vt,RVT LVT SLVT,$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_,SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib))
+FLAT_LIBS_ss = $(call flat_libs,SS)
+FLAT_LIBS_ff = $(call flat_libs,FF)
+FLAT_SDC_func ?= constraints/dfe_top_func.sdc
+FLAT_SDC_shift ?= constraints/dfe_top_shift.sdc
+FLAT_INPUTS = $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF) $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF_USED) $(FLAT_SRAM_LIB) \
+  $(FLAT_LIBS_ss) $(FLAT_LIBS_ff) $(FLAT_SDC_func) $(FLAT_SDC_shift)
+
+.PHONY: flat-timing flat-timing-fails
+flat-timing:
+	@for file in $(FLAT_INPUTS); do test -f $$file || { echo "flat-timing: missing $$file"; echo "FLAT TIMING FAIL"; exit 1; }; done
+	@rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	@cp scripts/flat_timing.tcl $(FLAT_WORK)/flat_timing.tcl
+	@echo "flat-timing: $(FLAT_TOP_NETLIST) $(or $(FLAT_TOP_SPEF_USED),without SPEF), tile $(FLAT_TILE_NETLIST) $(FLAT_TILE_SPEF)"
+	@started=$$(date +%s); \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) -j $(FLAT_JOBS) \
+	    $(foreach session,$(FLAT_SESSIONS),$(FLAT_WORK)/$(session).done); \
+	  echo "flat-timing run time $$(( $$(date +%s) - started )) s"
+	@: > $(FLAT_WORK)/reasons.txt; \
+	  for session in $(FLAT_SESSIONS); do \
+	    log=$(FLAT_WORK)/$$session.log; verdict="flat timing $${session%_*} $${session#*_}"; \
+	    grep -E '^(FIGURE|failed:|dclk |earliest|latest)' $$log; \
+	    read -r word status word seconds < $(FLAT_WORK)/$$session.done; \
+	    echo "$$verdict run time $$seconds s, exit $$status"; \
+	    grep '^failed: ' $$log | sed "s/^failed: /  $$session: /" >> $(FLAT_WORK)/reasons.txt; \
+	    case "$$status $$(tail -1 $$log)" in \
+	      "0 $$verdict PASS"|"1 $$verdict FAIL") ;; \
+	      *) echo "  $$session: ended without a verdict (exit $$status), see $$log" >> $(FLAT_WORK)/reasons.txt;; \
+	    esac; \
+	  done; \
+	  if [ "$(sort $(FLAT_SESSIONS))" != "$(sort $(FLAT_SESSIONS_ALL))" ]; then \
+	    echo "  ran only $(FLAT_SESSIONS)" >> $(FLAT_WORK)/reasons.txt; fi; \
+	  if [ -s $(FLAT_WORK)/reasons.txt ]; then echo "FLAT TIMING FAIL"; cat $(FLAT_WORK)/reasons.txt; exit 1; fi; \
+	  echo "FLAT TIMING PASS"
+
+# One session; its log and exit status are judged above. sta reads its
+# script as it goes, so the session runs a copy that no edit can change.
+$(FLAT_WORK)/%.done:
+	@started=$$(date +%s); \
+	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLAT_LIBS="$(FLAT_LIBS_$(word 2,$(subst _, ,$*)))" FLAT_SRAM_LIB=$(FLAT_SRAM_LIB) \
+	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF="$(FLAT_TOP_SPEF_USED)" \
+	  FLAT_SDC=$(FLAT_SDC_$(word 1,$(subst _, ,$*))) \
+	  FLAT_INSERTION_LIMIT_PS=$(FLAT_INSERTION_LIMIT_PS) FLAT_SKEW_LIMIT_PS=$(FLAT_SKEW_LIMIT_PS) \
+	  $(FLAT_STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_WORK)/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1; \
+	  echo "status $$? seconds $$(( $$(date +%s) - started ))" > $@
+
+# The top with u_lane3's dclk pin behind 12 buffers, made from the top's
+# netlist and SPEF at hand, in the functional mode at SS
+FLAT_CASE = $(CHECKS_OUT)/flat_timing/skew_case
+FLAT_CASE_BUFFERS ?= 12
+
+flat-timing-fails:
+	@rm -rf $(FLAT_CASE) && mkdir -p $(FLAT_CASE)
+	tclsh tests/cases/flat_skew_lane3.tcl $(FLAT_TOP_NETLIST) $(or $(FLAT_TOP_SPEF_USED),none) $(FLAT_CASE_BUFFERS) \
+	  $(FLAT_CASE)/dfe_top.v $(FLAT_CASE)/dfe_top.spef
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) flat-timing FLAT_WORK=$(FLAT_CASE)/run FLAT_SESSIONS=func_ss \
+	  FLAT_TOP_NETLIST=$(FLAT_CASE)/dfe_top.v FLAT_TOP_SPEF=$(FLAT_CASE)/dfe_top.spef FLAT_SKIP_TOP_SPEF=$(FLAT_SKIP_TOP_SPEF) \
+	  > $(FLAT_CASE)/flat_timing.txt 2>&1; then \
+	  cat $(FLAT_CASE)/flat_timing.txt; echo "flat-timing passed a top whose u_lane3 takes dclk late"; exit 1; fi
+	@grep -E '^(FIGURE flat_dclk|dclk u_lane3|FLAT TIMING|  func_ss: )' $(FLAT_CASE)/flat_timing.txt
+	@grep -q '^  func_ss: dclk skew .* to u_lane3/' $(FLAT_CASE)/flat_timing.txt \
+	  || { echo "flat-timing failed, but not on the skew to u_lane3"; exit 1; }
+	@echo "flat-timing rejects the bad case, as it must"
