@@ -225,13 +225,21 @@ module capture_buffer
   // Fetch register
   // The load also needs the read of the cycle before to have been taken. A
   // read in the last RUN cycle is ignored, and its load one cycle later would
-  // otherwise take a word that was never read.
+  // otherwise take a word that was never read. The pair select samples the
+  // rclk holding register only with the read, which the synchronized request
+  // qualifies.
   always_ff @(posedge dclk) begin
     if (!d_rst_n) begin
       read_taken <= 1'b0;
-      read_high <= 1'b0;
     end else begin
       read_taken <= fetch_read & !cap_busy;
+    end
+  end
+
+  always_ff @(posedge dclk) begin
+    if (!d_rst_n) begin
+      read_high <= 1'b0;
+    end else if (fetch_read) begin
       read_high <= fetch_addr[8];
     end
   end
