@@ -74,7 +74,11 @@ scan_out       out   104   As scan_in
 In the RTL the scan outputs of the tile are tied to 0 and its scan inputs are
 unused. The top's RTL connects ``scan_in[8+12l+c]`` to ``scan_in[c]`` of lane
 l and the lane's ``scan_out[c]`` to ``scan_out[8+12l+c]``, and ties
-``scan_out[7:0]`` to 0. The chains are stitched in the layout.
+``scan_out[7:0]`` to 0. The chains are stitched in the layout. There each
+``scan_out`` is the last flip-flop of its chain gated by ``scan_en``, so it is
+0 whenever ``scan_en`` is 0, as in the RTL. At the top, a tile chain's
+``scan_in`` takes the last of the top's flip-flops ahead of it while
+``scan_en`` is 1, and the top's ``scan_in`` port otherwise, as in the RTL.
 
 The lane pipeline
 -----------------

@@ -124,12 +124,30 @@ foreach iterm $register_loads {
 }
 
 # Test clock tap
-# The test clock mux drives the ring root and the eight tiles' rclk pins,
-# a tree across the die. On the register tap, the tree builder balanced the
-# top's registers against that branch and put them 190 ps behind the
-# tiles. It gets a tap of its own, and the repairs of the shift mode take
-# up the skew between the two.
-set test_net [tree_cell dclk_test $::env(TOP_TRUNK_CELL) [expr {$centre + 4.0}] $tree_y $trunk_end]
+# In test mode the mux drives the ring root and the eight tiles' rclk pins
+# from dclk, a tree of about 210 ps across the die. The tile's own mux then
+# clocks its ring node from its dclk pin, but the tile's timing view times
+# the ring pins, the resets and the scan ports of those flops against its
+# rclk pin. So the mux takes dclk straight from the port, and the tiles' rclk
+# pins see dclk about when their dclk pins do. Fed from the centre, they saw
+# it 260 ps later, and the shift mode's hold repair padded the raw resets
+# until they missed their functional bound in flat timing. On the register
+# tap, the tree builder balanced the top's registers against the mux's
+# branch and put them 190 ps behind the tiles.
+set mux_box [[$block findInst u_rclk_mux.u_mux] getBBox]
+set mux_x [expr {double([$mux_box xMin]) / $dbu}]
+set mux_y [expr {double([$mux_box yMin]) / $dbu}]
+set port_box [[lindex [[$block findBTerm dclk] getBPins] 0] getBBox]
+set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2 / $dbu}]
+set run [expr {abs($mux_x - $port_x) + abs($mux_y - $port_y)}]
+set test_steps [expr {max(1, int(ceil($run / $::env(TOP_TRUNK_STEP))))}]
+set test_net $dclk
+for {set step 0} {$step < $test_steps} {incr step} {
+    set share [expr {($step + 0.5) / $test_steps}]
+    set x [expr {$port_x + 1.0 + $share * ($mux_x - $port_x)}]
+    set y [expr {$port_y + $share * ($mux_y - $port_y)}]
+    set test_net [tree_cell dclk_test_$step $::env(TOP_TRUNK_CELL) $x $y $test_net]
+}
 foreach iterm $test_loads {
     $iterm disconnect
     $iterm connect $test_net

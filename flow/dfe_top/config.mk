@@ -60,7 +60,9 @@ export MACRO_ROWS_HALO_Y = 2
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TOP_STRAP_PITCH = 10.8
-export TOP_MESH_PITCH = 21.6
+# The M8 and M9 mesh carries a strap pair every 10.8 um. At 21.6 um the
+# drop from bumps 50 um apart reached 4.0% on VDD (top-route-4).
+export TOP_MESH_PITCH = 10.8
 
 # Routing layers: signals on M2 to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2

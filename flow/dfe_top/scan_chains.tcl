@@ -288,7 +288,7 @@ if {$dclk_start != [llength $dclk_rest] || $rclk_start != [llength $rclk_rest]} 
 # scan_out leaves its tie cell and takes the last QN through an AND gate
 # with scan_en, so that it stays at 0 in use, as in the RTL; the tiles gate
 # their own. A tile chain's scan_in takes the last QN of the flops ahead of
-# it.
+# it through a select on scan_en.
 proc output_net {inst} {
     set iterm [$inst findITerm QN]
     set net [$iterm getNet]
@@ -309,10 +309,19 @@ proc port_net {name} {
 }
 
 set scan_enable [port_net scan_en]
+
+# A tile chain's scan input takes the top's flops ahead of it only while
+# scan_en is 1, and the top's scan_in port otherwise, as in the RTL, so the
+# tiles' inputs equal the RTL's in use.
+set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] scan_en_inverter]
+[$inverter findITerm A] connect $scan_enable
+set scan_enable_inverse [odb::dbNet_create $block scan_en_inverse]
+[$inverter findITerm Y] connect $scan_enable_inverse
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < 104} {incr chain} {
     set order [dict get $orders $chain]
     set net [port_net "scan_in\[$chain\]"]
+    set port_in $net
     if {$chain >= 8} {
         set lane [expr {($chain - 8) / 12}]
         set c [expr {($chain - 8) % 12}]
@@ -333,18 +342,44 @@ for {set chain 0} {$chain < 104} {incr chain} {
             if {[llength [$old getITerms]] == 1 && $driver ne "NULL"} {
                 odb::dbInst_destroy $driver
             }
-            if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+            if {[llength [$old getITerms]] == 0} {
+                odb::dbNet_destroy $old
+            } elseif {[string match {scan_out\[*} [$old getName]]} {
+                # Synthesis shares the tie of the scan outputs with unused
+                # SRAM data bits. Left with a port's name, the net would
+                # drive that port a second time in a netlist written from
+                # the layout.
+                $old rename "scan_tie_$chain"
+            }
         }
         set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_R] scan_out_gate_$chain]
         [$gate findITerm A] connect $net
         [$gate findITerm B] connect $scan_enable
         set gated [odb::dbNet_create $block scan_out_gated_$chain]
         [$gate findITerm Y] connect $gated
-        $port connect $gated
+
+        # The flow buffers no output that the functional mode holds
+        # constant, as scan_en holds these, so each gets its port buffer
+        # here, kept from the buffer removal ahead of timing-driven placement
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+        [$buffer findITerm A] connect $gated
+        set driven [odb::dbNet_create $block scan_out_port_$chain]
+        [$buffer findITerm Y] connect $driven
+        $port connect $driven
+        $buffer setDoNotTouch 1
         set length [llength $order]
         puts $record "chain $chain length $length top $length inverting [expr {$length % 2}]"
     } else {
-        if {[llength $order]} { $tile_pin connect $net }
+        if {[llength $order]} {
+            set select [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_R] scan_in_select_$chain]
+            [$select findITerm A1] connect $net
+            [$select findITerm A2] connect $scan_enable
+            [$select findITerm B1] connect $port_in
+            [$select findITerm B2] connect $scan_enable_inverse
+            set selected [odb::dbNet_create $block scan_in_selected_$chain]
+            [$select findITerm Y] connect $selected
+            $tile_pin connect $selected
+        }
         set length [expr {[llength $order] + [lindex $tile_lengths $c]}]
         puts $record "chain $chain length $length top [llength $order] lane $lane tile_chain $c inverting [expr {$length % 2}]"
     }
