@@ -2,6 +2,7 @@
 #
 #   make synth | floorplan | place | equivalence | check-layout [LEVEL=dfe_lane]
 #   make cts | grt | route | final | views | signoff-lane
+#   make signoff-top | routed-checks | signoff
 #   make num-taps
 #
 # Each stage restarts only when the content of its own inputs changed, and
@@ -19,6 +20,7 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 include tools/top.mk
+include tools/top_views.mk
 include scripts/checks.mk
 
 BUILD ?= build/flow/$(LEVEL)
@@ -160,6 +162,7 @@ $(BUILD)/final.def: $(LAYOUT_RESULTS)/5_route.odb $(BUILD)/final.stamp
 	cp $(LAYOUT_RESULTS)/6_final.def $(BUILD)/final.def.new
 	cp $(LAYOUT_RESULTS)/6_final.gds $(BUILD)/final.gds
 	cp $(LAYOUT_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(LAYOUT_RESULTS)/6_final.spef $(BUILD)/final.spef
 	mv $(BUILD)/final.def.new $@
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/final_picture.tcl) RUN_LOG_NAME_STEM=6_picture
 	@cat $(BUILD)/final/figures.txt
@@ -192,6 +195,50 @@ $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_SS.lib
 signoff-lane: $(BUILD)/final.def
 	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# Sign-off of the top on the tile's views, every check
+.PHONY: signoff-top
+signoff-top: $(TOP_BUILD)/final.def
+	$(SIGNOFF) run signoff/dfe_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The top's bump feed points for the drop analysis, from the routed top's
+# M9 straps
+.PHONY: bump-sources
+bump-sources: $(TOP_BUILD)/final.def
+	python3 scripts/bump_sources.py --def $(TOP_BUILD)/final.def --pitch 50 --pad 16 --out signoff/dfe_top.bumps.toml
+
+# The project's own checks on the routed levels, and their bad cases
+ROUTED_CHECKS_OUT := build/scripts/routed
+ROUTED_CHECK_VARS := CHECKS_OUT=$(ROUTED_CHECKS_OUT) \
+  CHECK_NETLIST_dfe_lane=build/flow/dfe_lane/final.v CHECK_DEF_dfe_lane=build/flow/dfe_lane/final.def \
+  CHECK_NETLIST_dfe_top=$(TOP_BUILD)/final.v CHECK_DEF_dfe_top=$(TOP_BUILD)/final.def
+
+.PHONY: routed-checks check-layout-final
+check-layout-final:
+	python3 scripts/check_layout.py --level dfe_lane --def build/flow/dfe_lane/final.def --stage final \
+	  --config flow/dfe_lane/config.mk --lef $(LAYOUT_LEFS)
+
+routed-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory check-layout-final || status=1; \
+	for level in dfe_lane dfe_top; do \
+	  for check in scan-sim xstate vt-mix; do \
+	    $(MAKE) --no-print-directory $$check LEVEL=$$level $(ROUTED_CHECK_VARS) || { status=1; echo "$$check $$level FAIL"; }; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-layout-fails checks-fails flat-timing-fails || status=1; \
+	exit $$status
+
+# Every level from the sources to GDS, its sign-off, then the own checks.
+# The tile's sign-off runs whole before the top is laid out on its views.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory views LEVEL=dfe_lane
+	$(MAKE) --no-print-directory signoff-lane
+	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory routed-checks
+
 # Equivalence of the placed netlist with the RTL
 .PHONY: equivalence
 equivalence: $(BUILD)/equivalence/pass
@@ -217,16 +264,17 @@ check-layout-fails:
 	  echo "check_layout.py passed a layout that breaks the targets"; exit 1; \
 	else tail -3 $(BUILD)/check_layout_bad.txt; echo "check_layout.py rejects the bad case, as it must"; fi
 
-# Sign-off checks that CI runs: the RTL and testbenches with their mutants,
-# and the constraints and taps of each level before routing
+# Sign-off checks that CI runs: the RTL and testbenches with their mutants
+# and coverage (since the RTL freeze), and the constraints and taps of each
+# level before routing
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT := build/ci
 
 .PHONY: function early ci
 function:
-	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/dfe_lane_function
-	$(SIGNOFF) run signoff/dfe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/dfe_top_function
+	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dfe_lane_function
+	$(SIGNOFF) run signoff/dfe_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/dfe_top_function
 
 early: build/flow/dfe_lane/placed.def
 	$(SIGNOFF) run signoff/dfe_lane.toml -j $(SIGNOFF_CORES) --early build/flow/dfe_lane/placed.def --out $(CI_OUT)/dfe_lane_early
