@@ -153,6 +153,24 @@ foreach iterm $test_loads {
     $iterm connect $test_net
 }
 
+# Scan output cells
+# Each top chain's scan_en gate and port buffer go beside their port at the
+# southwest corner. Placed with the chain, the kept buffers drove up to
+# 320 um of wire to the ports, with 615 ps of slew. From here the long net
+# is the last flop's, which the repairs may buffer.
+for {set chain 0} {$chain < 8} {incr chain} {
+    set pin [lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+    foreach name [list scan_out_gate_$chain scan_out_buffer_$chain] {
+        set inst [$block findInst $name]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Legal places, then fixed
 # The router gets the trunk and tile tree on M6 and M7 at double width and
 # spacing, and repairs leave the cells and nets as they are. The register
