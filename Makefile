@@ -288,11 +288,11 @@ ci: function
 .PHONY: pictures
 pictures:
 	mkdir -p doc/images
-	convert build/flow/dfe_lane/final.png -resize 360x -strip doc/images/dfe_lane_final.png
+	convert build/flow/dfe_lane/final.png -resize 360x -colors 64 -strip doc/images/dfe_lane_final.png
 	if [ -f build/flow_top/dfe_top/final.png ]; then \
-	  convert build/flow_top/dfe_top/final.png -resize 900x -strip doc/images/dfe_top_final.png; fi
+	  convert build/flow_top/dfe_top/final.png -resize 900x -colors 64 -strip doc/images/dfe_top_final.png; fi
 	if [ -f build/flow_top/dfe_top/placed.png ]; then \
-	  convert build/flow_top/dfe_top/placed.png -resize 900x -strip doc/images/dfe_top_placed.png; fi
+	  convert build/flow_top/dfe_top/placed.png -resize 900x -colors 64 -strip doc/images/dfe_top_placed.png; fi
 
 .PHONY: clean
 clean:

@@ -9,10 +9,12 @@ with its failing case. Every finding below was fixed in the plan, which became
 the Larimar-DFE specification. Rows R1 to R16 are the review's findings. Rows
 P1 to P5 are cases that we found later by reading the plan in the same way.
 
-Each row names the testbench run, script or sign-off run that covers it. None
-has run yet, so each is marked as planned until it lands. The testbench runs
-are those of the tile testbench (``tb/dfe_lane_tb.sv``) and of the top
-testbench (``tb/dfe_top_tb.sv``). Where the specification answers a finding
+Each row names the testbench run, script or sign-off run that covers it, and
+whether it passes on the design as it stands. The testbench runs are those of
+the tile testbench (``tb/dfe_lane_tb.sv``) and of the top testbench
+(``tb/dfe_top_tb.sv``), and every one of them passes in the bench check of
+``signoff run`` at both levels (``runs/signoff.csv`` names the run). A row
+whose run has not passed says so. Where the specification answers a finding
 differently from the plan, the fix says how and why.
 
 .. list-table::
@@ -30,7 +32,7 @@ differently from the plan, the fix says how and why.
        to 30 LSB left.
      - serious
      - The phase follows sign(e) sign(A) sign(L(far) - L(near)).
-     - Tile run ``fraction`` (planned): a half-UI reflection pulls p to 4, and
+     - Tile run ``fraction`` (passes): a half-UI reflection pulls p to 4, and
        a reflection between two integer delays is tracked across a delay step.
    * - R2. The amplitude rule took the sign of A from the weights.
      - From reset A = 0, so both weights were 0, A never moved and a negative
@@ -38,7 +40,7 @@ differently from the plan, the fix says how and why.
      - serious
      - The amplitude follows sign(e) sign((8 - p) L(near) + p L(far)), which
        uses the phase alone.
-     - Tile run ``negative_tap`` (planned): a negative reflection, with the tap
+     - Tile run ``negative_tap`` (passes): a negative reflection, with the tap
        starting at 0, converges to a negative amplitude.
    * - R3. The adaptation could not see the tap pairs.
      - With block b in T3 the history holds blocks b to b-3, but at D = 76
@@ -48,7 +50,7 @@ differently from the plan, the fix says how and why.
        decisions. The specification keeps the raw decisions rather than their
        levels, because the levels follow from them and the decisions are half
        as wide.
-     - Tile run ``delay_range`` (planned): taps at D = 76 and D = 139 adapt to
+     - Tile run ``delay_range`` (passes): taps at D = 76 and D = 139 adapt to
        reflections placed there.
    * - R4. The phase accumulator saturated, so the delay could never step.
      - Counting up, p reached 3 at 0x60000 and then stayed at 0x7FFFF.
@@ -57,7 +59,7 @@ differently from the plan, the fix says how and why.
        the delay, which holds only at D = 139 with p = 7 and at D = 76 with
        p = 0.
      - Tile runs ``fraction`` (steps both ways), ``delay_range`` (holds at both
-       ends) and ``saturate`` (the other accumulators saturate), all planned.
+       ends) and ``saturate`` (the other accumulators saturate), all passing.
    * - R5. A ring read could not return dclk status within its node's rclk
        cycle.
      - The request needs about 2.8 ns on dclk and the acknowledge two rclk
@@ -67,7 +69,7 @@ differently from the plan, the fix says how and why.
      - A write to SNAP copies all dclk status into rclk shadows in one
        handshake, and reads return the shadows. A capture word is fetched into
        a 256-bit rclk register. An access during either returns the error bit.
-     - Tile run ``ring``, top runs ``ring`` and ``capture`` (planned): a read
+     - Tile run ``ring``, top runs ``ring`` and ``capture`` (pass): a read
        during a snapshot or a fetch returns the error bit, and the fields of
        one snapshot come from one cycle.
    * - R6. The toggle handshake replayed a write after a reset of one domain.
@@ -78,7 +80,7 @@ differently from the plan, the fix says how and why.
      - A four-phase level handshake whose request ``rrst_n`` clears, holding
        registers without reset, and commands as levels. The specification adds
        the reload rules of P3 and P5.
-     - Tile runs ``resets`` and ``reload``, top run ``resets`` (planned): each
+     - Tile runs ``resets`` and ``reload``, top run ``resets`` (pass): each
        reset alone in traffic, after an odd number of writes, leaves the copies
        as written, and a write in flight lands once.
    * - R7. No reset reached the dclk copies.
@@ -93,15 +95,15 @@ differently from the plan, the fix says how and why.
        dclk reset, power-up included, and holds the lane until the reload ends
        (P3), because a copy that reset alone would otherwise run on defaults
        while the ring registers hold other values.
-     - Four-state reset simulation (planned): no control output is unknown
-       after reset. Tile runs ``resets`` and ``disable``, top run ``disable``
-       (planned).
+     - Four-state reset simulation (``make xstate``, passes at both levels):
+       no control output is unknown after reset. Tile runs ``resets`` and
+       ``disable``, top run ``disable`` (pass).
    * - R8. The valid flops were clock-gated on valid, so valid stuck at 1.
      - With ``fe_valid`` at 1 and then 0, the feeder's valid flop was not
        clocked, and the tile decided and adapted on the same block twice.
      - serious
      - Valid flops load every cycle, and only data registers are gated.
-     - Tile run ``gaps`` and top run ``gaps`` (planned): single-cycle gaps at
+     - Tile run ``gaps`` and top run ``gaps`` (pass): single-cycle gaps at
        both levels.
    * - R9. The self-test captured unknown values from the top's inputs.
      - In a capture cycle the 1,600 feeder flops and the ring root loaded
@@ -113,8 +115,9 @@ differently from the plan, the fix says how and why.
        and ``ring_in_*``, so that a tile's chains are free of X when it is
        checked alone. The price is that the wires from the feeder registers
        into T0 are not observed in capture.
-     - Scan shift simulation (planned), whose capture with X on every
-       functional input must leave no X in any chain.
+     - Scan shift simulation (``make scan-sim``, passes at both levels),
+       whose capture with X on every functional input leaves no X in any
+       chain.
    * - R10. The crossings merged by the test clock were untimed in capture.
      - The rclk tree has no latency target, and about -130 ps of hold was
        estimated on the copy loads. Mode ``func`` treats these paths as
@@ -123,8 +126,10 @@ differently from the plan, the fix says how and why.
      - serious
      - Mode ``shift`` holds only ``scan_mode`` and leaves ``scan_en`` free,
        so capture at 100 MHz is timed too.
-     - ``signoff run`` of each level (planned), mode ``shift``, setup and hold
-       at SS and FF, with these paths in the report.
+     - ``signoff run`` of each level, mode ``shift``, setup and hold at SS
+       and FF, with these paths in the report. The tile passes
+       (``runs/signoff_dfe_lane.rst``); the top's result is in
+       ``runs/signoff_dfe_top.rst``.
    * - R11. T1 could not close within the SLVT cap and the RVT floor.
      - The window shifter, level select, carry-save tree and a 12-bit add came
        to about 1,067 ps in LVT and 879 ps in SLVT against 896 ps, while T3 was
@@ -135,8 +140,9 @@ differently from the plan, the fix says how and why.
        beside T1. The specification's own count (section Derived sizes and
        margins) gives about 770 ps for T1 in LVT with the derate and
        uncertainty, before wires, against 941 ps.
-     - First placed timing at SS by stage, and the Vt-mix script (planned).
-       ``signoff run`` of the tile in mode ``func`` (planned).
+     - First placed timing at SS by stage (``runs/lane_placement.rst``), the
+       Vt-mix script (``make vt-mix``, passes), and ``signoff run`` of the
+       tile in mode ``func`` (passes, ``runs/signoff_dfe_lane.rst``).
    * - R12. Rotated SRAMs could not reach an M5 macro grid.
      - Rotated by 90 degrees, the SRAM's M4 supply stripes run parallel to the
        M5 straps, and its pins leave the M4 tracks.
@@ -144,7 +150,8 @@ differently from the plan, the fix says how and why.
      - The SRAMs stand upright (R0 and MY) as two facing pairs, and the top is
        about 230 um tall.
      - The flow's check for unconnected supplies and illegal macros in CI, and
-       the macros and grid checks of ``signoff run`` of the top (planned).
+       the macros and grid checks of ``signoff run`` of the top
+       (``runs/signoff_dfe_top.rst``).
    * - R13. The 104 chains were not within two flops of each other.
      - The top's chains held about 403 flops and the tile's about 210, so
        every load took 403 shifts.
@@ -155,13 +162,14 @@ differently from the plan, the fix says how and why.
        snapshot registers and the capture's delay line, and gets k of 15 or 16
        with chains of 329 or 330 flops. The RTL as it stands gives k near 16
        as well (estimates, set again from synthesis).
-     - Scan shift simulation (planned), which prints the length of each chain.
+     - Scan shift simulation (``make scan-sim``, passes), which prints the
+       length of each chain.
    * - R14. Reset release between the levels.
      - With equal synchronizers, a block that the top accepted in its first
        cycle after reset could reach a tile still in reset.
      - minor
      - The top's synchronizers have four stages and the tile's two.
-     - Top run ``resets`` (planned): an access in the first cycle after each
+     - Top run ``resets`` (passes): an access in the first cycle after each
        reset.
    * - R15. Latency had two counts.
      - The plan stated latency both in cycles and in register stages, which
@@ -170,15 +178,16 @@ differently from the plan, the fix says how and why.
      - minor
      - Latency is counted in register stages from port to port, five in the
        tile and seven at the top.
-     - Tile and top runs ``workload`` (planned), whose latency figure is held
-       to the specification's 8 and 11.
+     - Tile and top runs ``workload`` (pass), whose latency figures (5 and 7)
+       are held to the specification's 8 and 11.
    * - R16. The tile's clock tree meets 250 ps only with LVT clock cells.
      - A Vt swap in the leakage-recovery ECO that reached the clock buffers
        would add about 70 ps in the tile and break the 595 ps cap.
      - minor
      - The clock network keeps its Vt in the ECO.
-     - Flat timing script with the dclk insertion and skew, before and after
-       the ECO, and the Vt-mix script (planned).
+     - Flat timing script (``make flat-timing``) with the dclk insertion and
+       skew, and the Vt-mix script (``make vt-mix``). No leakage-recovery ECO
+       has been run yet, so the before-and-after comparison is still open.
    * - P1. The FEC output budget cannot be met if port delays count from the
        clock port.
      - With about 500 ps of insertion, our output register launches about
@@ -188,8 +197,9 @@ differently from the plan, the fix says how and why.
      - Port budgets count from the mean register arrival, and the front end
        and the FEC must clock their registers at that latency (Larimar-DFE
        specification, section Port budgets and the neighbours' clock latency).
-     - ``signoff run`` of the top (planned), timing, with the clocks check and
-       the port budgets. Flat timing script (planned).
+     - ``signoff run`` of the top, timing, with the clocks check and the port
+       budgets, and the flat timing script (``make flat-timing``). Results in
+       ``runs/signoff_dfe_top.rst``.
    * - P2. Disabling a lane in traffic could leave ``dec_valid`` stuck high.
      - If the valid flops sat behind the lane's clock gate, a lane disabled
        while ``dec_valid`` was 1 would hold it at 1, and the FEC would take the
@@ -197,7 +207,7 @@ differently from the plan, the fix says how and why.
      - serious
      - The valid flops run on the free-running clock and are forced to 0 when
        the lane stops.
-     - Tile run ``disable`` and top run ``disable`` (planned).
+     - Tile run ``disable`` and top run ``disable`` (pass).
    * - P3. After ``drst_n`` alone, traffic could be equalized before the
        settings are restored.
      - The copies hold their defaults until the reload has sent them again, so
@@ -206,7 +216,7 @@ differently from the plan, the fix says how and why.
      - serious
      - ``cfg_ready`` falls with the reset and stops the lane, so blocks are
        dropped until the reload's READY lands.
-     - Tile run ``resets`` (planned).
+     - Tile run ``resets`` (passes).
    * - P4. A dclk reset could restart a finished capture and overwrite it.
      - The reload would send CAP_CTRL with its start bit still set, so the
        capture would leave IDLE again and overwrite the buffer before it was
@@ -214,7 +224,7 @@ differently from the plan, the fix says how and why.
      - minor
      - The rclk side clears the capture start bit when it sees the dclk
        domain reset, before it reloads.
-     - Top run ``capture`` (planned).
+     - Top run ``capture`` (passes).
    * - P5. A second reset during a reload could leave a mix of default and
        user settings.
      - A ``drst_n`` during READBACK could copy defaults into some rclk
@@ -222,10 +232,10 @@ differently from the plan, the fix says how and why.
        could let READY start the lane with only part of its registers sent.
      - serious
      - READY sets ``cfg_ready`` only if no reset has cleared the loading flag
-       since START, and otherwise LOAD starts again. CONFIRM checks the ready flag for three
-       cycles after READBACK and otherwise resets the rclk registers and loads
+       since START, and otherwise LOAD starts again. CONFIRM checks the ready
+       flag for three cycles after READBACK and otherwise resets the rclk registers and loads
        the defaults into both domains.
-     - Tile run ``reload`` (planned).
+     - Tile run ``reload`` (passes).
 
 Open question
 -------------

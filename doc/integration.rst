@@ -5,8 +5,7 @@ Chip integration receives Larimar-DFE as one hardened block, ``dfe_top``,
 which contains eight placements of the lane tile ``dfe_lane`` and four
 ``fakeram_256x128`` SRAMs. Its ports, registers and resets are specified in
 the Larimar-DFE interface, and its floorplan, clocks and budgets in the
-Larimar-DFE specification. The top is about 650 by 230 um (an estimate until
-the outline is frozen).
+Larimar-DFE specification. The top's die is 645.840 by 235.440 um.
 
 Views
 -----
@@ -66,9 +65,9 @@ latencies to match are filled in from the signed-off layout:
 ======= =================================== ==========================
 Corner  Mean register arrival at the top    Source
 ======= =================================== ==========================
-SS      to be measured (about 500 ps)       estimate until sign-off
-TT      to be measured
-FF      to be measured
+SS      550 ps                              sign-off, top-route-10
+TT      416 ps                              sign-off, top-route-10
+FF      341 ps                              sign-off, top-route-10
 ======= =================================== ==========================
 
 In the hand-off SDC each port delay is stated against a reference pin at the
@@ -131,8 +130,8 @@ Scan and self-test
 
 The block has 104 scan chains on ``scan_in[103:0]`` and ``scan_out[103:0]``.
 Chains 0 to 7 are the top's, and chain 8+12l+c is chain c of lane l behind a
-few top flops. All chains are of equal length to within two flops, about 320
-to 330 flops each (an estimate until synthesis), so the chip's pattern
+few top flops. All chains are of equal length to within two flops, 281 or
+282 flops each in the routed top, so the chip's pattern
 generator can load them in parallel. The chip holds the block as follows
 during the self-test:
 

@@ -15,3 +15,19 @@ dfe_lane,setup_slack_ns,0.024475
 dfe_lane,synth_cells,23360
 dfe_lane,timed_endpoints,18924
 dfe_lane,wire_length_um,142222
+dfe_top,bench_cycles,4562
+dfe_top,bench_latency_cycles,7
+dfe_top,bench_symbols_per_cycle,200
+dfe_top,cell_area_um2,4031.91
+dfe_top,core_area_um2,148268
+dfe_top,die_area_um2,152057
+dfe_top,excepted_endpoints,2158
+dfe_top,exceptions,9
+dfe_top,hold_slack_ns,0.014362
+dfe_top,max_delays_ns,0.941
+dfe_top,period_ns,0.941
+dfe_top,power_mw,162.887
+dfe_top,setup_slack_ns,0.046726
+dfe_top,synth_cells,11877
+dfe_top,timed_endpoints,24964
+dfe_top,wire_length_um,634717

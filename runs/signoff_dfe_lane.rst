@@ -37,6 +37,16 @@ cell area           3,754 um2    3,752 um2
 utilization         56.1%        56.1%
 =================== ============ ============
 
+Three of the 50 drawn mutants survive in lane-route-4's run::
+
+  survivor 6 (all): rtl/cfg_register.sv:32: u_node.g_level[0].u_level.write stuck at 1 in 'write && frame_addr == ADDRESS'
+  survivor 91 (control): rtl/lane_node.sv:316: 'finish && hold_addr == LA_SNAP' stuck at 1 (status_amp shadow)
+  survivor 92 (control): rtl/lane_node.sv:299: 'hold_addr == LA_SNAP' stuck at 1 (snap_pos)
+
+The bench has no run that writes the other level registers after level 0
+and reads level 0 back, or that takes a transfer other than SNAP between a
+snapshot and the read of its shadows. They stay listed until it has.
+
 The rest of this record describes the runs before it.
 
 The routed tile (lane-route-2) passed every check of a whole sign-off run, 27

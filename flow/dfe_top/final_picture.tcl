@@ -14,7 +14,9 @@ foreach net [[ord::get_db_block] getNets] {
 
 proc draw_picture {} {
     gui::set_display_controls "Instances/StdCells/*" visible false
-    gui::set_display_controls "Layers/M1" visible false
+    foreach layer {M1 M8 M9 V8} {
+        gui::set_display_controls "Layers/$layer" visible false
+    }
     gui::fit
     save_image -resolution 0.15 $::env(TOP_BUILD)/final.png
 }

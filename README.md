@@ -9,34 +9,44 @@ sign-sign LMS adaptation of every weight. One lane is the hardened tile
 and output registers, the root of the register ring and a 512-cycle capture
 buffer in four 256x128 SRAMs.
 
-<img src="doc/images/dfe_lane_final.png" width="180" alt="Routed lane tile">
+<img src="doc/images/dfe_top_final.png" width="720" alt="Routed top">
 
-The routed tile (67.1 x 106.1 um die, samples in at the south edge, decisions
-out at the north, ring west to east), drawn by `make final pictures` from run
-lane-route-3.
+The routed top (645.8 x 235.4 um): the eight tiles in one row, the SRAMs
+north, the front-end bus south and the FEC bus north, the ring west. Drawn by
+`make top-final pictures` from run top-route-9.
 
 ## Status
 
-Figures are from commit c7b453c (run lane-route-3, whole sign-off of the tile)
-and from the top's placement run top-place-9 (commit 7b4b809).
+Both levels are signed off: `signoff run` ended in SIGNOFF PASS on the tile
+(run lane-route-4, commit cd89f51, 27 checks) and on the top (run
+top-route-10, commit b24639e, 29 checks). The RTL is frozen at commit
+b8e89ca ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures below come from
+those two whole runs, from the project's own checks on the same layouts
+(`make routed-checks`), and, for flat timing, from
+[runs/flat_timing.rst](runs/flat_timing.rst).
 
 | Target (specification) | Tile `dfe_lane` | Top `dfe_top` |
 |---|---|---|
-| Sign-off | SIGNOFF PASS on every check but `record`, whose area figures were then recorded (lane-route-3) | not signed off: placed only (top-place-9) |
-| Setup at SS, 941 ps | +28.8 ps | -16.9 ps at placement (goal -47 ps) |
-| Hold at FF | +16.9 ps | not yet (no clock tree) |
-| dclk insertion <= 595 ps, skew <= 100 ps | 219 ps, 27 ps inside the tile | not yet measured flat |
-| Static drop (tile 1%, top 2%) | 0.41% | not yet |
-| SLVT <= 35% | 7.9% | 4.1% of the top's own cells (placed) |
-| Utilization 56%, 1:1.6 | 56.1%, core 64.908 x 103.950 um | die 618 x 222 um (placed, with the earlier tile outline) |
-| Throughput 25 / 200 symbols a cycle | 25 | 200 (top bench) |
+| Sign-off | SIGNOFF PASS (lane-route-4) | SIGNOFF PASS (top-route-10) |
+| Setup at SS, 941 ps | +24.5 ps | +46.7 ps; flat +16.4 ps (inside a tile) |
+| Hold at FF | +15.6 ps | +14.4 ps; flat +15.1 ps |
+| dclk insertion <= 595 ps, skew <= 100 ps | 239 ps, 20 ps inside the tile | flat over all 27,279 clock pins: 554 ps at SS, skew 71 ps |
+| Static drop (tile 1%, top 2%) | 0.36% | 1.87%, fed at bumps 50 um apart |
+| SLVT <= 35% | 8.6% | 2.3% of the top's cells, 7.8% with the tiles |
+| Utilization 56%, 1:1.6 | 56.1%, core 64.908 x 103.950 um, die 67.068 x 106.110 um | die 645.840 x 235.440 um |
+| Throughput 25 / 200 symbols a cycle | 25 | 200 |
 | Latency <= 8 / 11 stages | 5 | 7 |
-| Cells (about 25,000 / 14,000) | 23,360 synthesized, 27,732 placed (NUM_TAPS = 1) | 11,876 synthesized |
-| Mutants, coverage | 29/30 and 18/20 caught; 98.4% lines, 96.8% branches | 29/30 and 19/20 caught |
+| Cells (about 25,000 / 14,000) | 23,360 synthesized, 27,761 placed (NUM_TAPS = 1) | 11,877 synthesized, 31,124 placed (10,992 of them hold buffers) |
+| Power at TT, workload | 15.16 mW | 162.9 mW with the tiles and SRAMs |
+| Mutants, coverage | 29/30 and 18/20 caught; 98.4% lines, 96.8% branches | 29/30 and 19/20 caught; 98.2% lines, 97.4% branches |
+| Scan: 12 / 104 chains within two flops | 262 to 263 flops | 281 to 282 flops |
 
-Open: the top's clock tree, routing, GDS and whole sign-off; the flat timing
-script across the hierarchy; the leakage-recovery ECO. NUM_TAPS is 1, the count
-nearest 25,000 cells (runs/num_taps.rst).
+Open: the leakage-recovery ECO, which the specification plans and which has
+not been run, so the RVT floor is not yet judged; the top's own timing views
+(`make top-views`) are built but not compared with flat timing. Five
+mutants survive, three in the tile's draw and two in the top's, and are
+listed in the sign-off records. The top's 31,124 placed cells are over twice
+its synthesized count, mostly hold buffers (`runs/top_layout.rst`).
 
 ## Using the repository
 
@@ -44,21 +54,25 @@ The test command, which CI runs from a clean checkout, is
 
     make ci
 
-It runs the sign-off command's function checks (lock, design, bench, mutants)
-on both levels, the tile's flow through global placement with its gates
-(unconstrained endpoint, unmatched constraint, illegal placement or macro,
-unconnected supply), the layout check and its failing case, the equivalence of
-the placed netlist with the RTL, and the early sign-off of both levels.
+It runs the sign-off command's function checks (lock, design, bench,
+mutants, coverage) on both levels, the tile's flow through global placement
+with its gates (unconstrained endpoint, unmatched constraint, illegal
+placement or macro, unconnected supply), the layout check and its failing
+case, the equivalence of the placed tile with the RTL, and the early sign-off
+of both levels, the top's on the routed tile's views.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `place`, `cts`, `grt`, `route`, `final`, `views` | the tile's flow, stage by stage; each stage reruns only when the content of its inputs changed |
-| `make signoff-lane` | whole sign-off of the tile |
-| `make top-synth`, `top-place`, `top-cts`, `top-route`, `top-final` | the top's flow |
-| `make signoff-top` | whole sign-off of the top |
-| `make equivalence`, `check-layout`, `check-layout-fails` | equivalence of the placed tile with the RTL; floorplan and scan targets |
+| `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top's flow on the tile's views, and the top's own views |
+| `make signoff-lane`, `signoff-top` | whole sign-off of one level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | both levels from the sources to GDS, both sign-offs, then the own checks |
+| `make routed-checks` | the own checks on the routed levels and on their bad cases |
+| `make flat-timing`, `flat-timing-fails` | setup, hold, dclk insertion and skew across the whole hierarchy |
 | `make scan-sim`, `xstate`, `vt-mix` (`LEVEL=dfe_lane` or `dfe_top`) | scan shift simulation, four-state reset check, Vt mix and utilization |
-| `make scan-sim-fails`, `xstate-fails`, `vt-mix-fails` | each own check on its bad case under `tests/cases/`, which must fail |
+| `make check-layout`, `check-layout-final` | the tile's floorplan and scan targets, placed or routed |
+| `make scan-sim-fails`, `xstate-fails`, `vt-mix-fails`, `check-layout-fails` | each own check on its bad case under `tests/cases/`, which must fail |
+| `make bump-sources` | the top's bump feed points for the drop analysis (`signoff/dfe_top.bumps.toml`) |
 | `make num-taps` | the tile synthesized for one, two and three floating taps |
 | `make pictures` | the small layout pictures under `doc/images/` |
 
@@ -71,9 +85,9 @@ level; only its SIGNOFF PASS counts as signed off. The flow's own tools
 (synthesis, place and route, simulation, equivalence) are named, with their
 versions and the steps they run, in [tools/README.rst](tools/README.rst); the
 rest of the project reaches them only through `tools/`. Open tools do the rest:
-OpenROAD-flow-scripts around the layout tool, OpenROAD for pictures, KLayout for
-the GDS merge, Verilator for the sign-off testbench runs, ImageMagick for the
-small pictures, and Python 3.
+OpenROAD-flow-scripts around the layout tool, OpenROAD for pictures, OpenSTA
+for flat timing, KLayout for the GDS merge, Verilator for the sign-off
+testbench runs, ImageMagick for the small pictures, and Python 3.
 
 ## Documents
 
