@@ -24,7 +24,7 @@ lane-cts-2,2026-12-22,8e51997+,dfe_lane,clock tree,13.0,0.0,20.0,,,3770.8,62.44,
 lane-route-1,2026-12-22,8e51997+,dfe_lane,sign-off,31.3,0.0,17.1,0,0,3739.9,62.45,27712
 lane-route-2,2026-12-22,cec9db8+,dfe_lane,sign-off,26.9,0.0,16.0,0,0,3741.2,62.47,27637
 lane-route-3,2026-12-22,460d096+,dfe_lane,GDS and whole sign-off,28.8,0.0,16.9,0,0,3753.7,56.13,27732
-lane-route-4,2026-12-22,a45152b+,dfe_lane,GDS and whole sign-off (SIGNOFF PASS),24.5,0.0,15.6,0,0,3751.7,56.10,27761
+lane-route-4,2026-12-22,cd89f51,dfe_lane,GDS and whole sign-off (SIGNOFF PASS),24.5,0.0,15.6,0,0,3751.7,56.10,27761
 top-place-10,2026-12-22,a45152b,dfe_top,detailed placement (routed tile views),70.2,0.0,-170.7,,,2787.3,3.25,18978
 top-route-1,2026-12-22,a45152b+,dfe_top,GDS (tiles' rclk on the port),132.0,0.0,19.2,20,0,3795.5,4.43,29600
 top-route-2,2026-12-22,0aabd1a+,dfe_top,GDS,12.6,0.0,15.8,,0,4292.7,5.01,34429
@@ -34,4 +34,5 @@ top-route-5,2026-12-22,57f20c6+,dfe_top,GDS,124.4,0.0,18.0,,0,4026.9,4.70,30482
 top-route-6,2026-12-22,45e46d8+,dfe_top,GDS and flat timing,53.3,0.0,14.5,,0,3907.5,4.56,31138
 top-route-7,2026-12-22,45e46d8+,dfe_top,GDS and partial sign-off,89.3,0.0,18.5,,0,4060.2,4.74,31956
 top-route-8,2026-12-22,45e46d8+,dfe_top,GDS,89.3,0.0,18.5,,0,4061.8,4.74,31978
-top-route-9,2026-12-22,76e664a,dfe_top,GDS and whole sign-off,13.1,0.0,18.2,,0,4008.0,4.68,30839
+top-route-9,2026-12-22,76e664a,dfe_top,GDS and whole sign-off (FAIL: electrical),13.1,0.0,18.2,,0,4008.0,4.68,30839
+top-route-10,2026-12-22,b24639e,dfe_top,GDS and whole sign-off (SIGNOFF PASS),46.7,0.0,14.4,,0,4031.9,4.70,31124

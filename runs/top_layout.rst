@@ -38,6 +38,7 @@ top-route-6      tie rename for every port, tile scan_in select, RTL fix   +53.3
 top-route-7      M8 and M9 strap pairs every 10.8 um                       +89.3    +15.6   543     544        31,956
 top-route-8      slew target of 250 ps on the extracted wires              +89.3    +18.5   543     544        31,978
 top-route-9      scan_out port buffers kept through placement              +13.1    +18.2   531     537        30,839
+top-route-10     scan_out gates and port buffers beside their ports        +11.5    +19.2   531     538        31,112
 ================ ========================================================= ======== ======= ======= ========== =======
 
 dclk is the mean arrival at the tiles' registers, and Top regs at the top's
@@ -101,7 +102,14 @@ that the stitch added were removed ahead of timing-driven placement.
 top-route-8 repairs the extracted wires to 250 ps of slew, and top-route-9
 keeps the port buffers. Placement moved with them, and the worst setup path
 of top-route-9 is a tile's ``scan_out`` through six hold buffers to the
-top's ``scan_out`` port (13.1 ps at SS).
+top's ``scan_out`` port (13.1 ps at SS). The whole sign-off of top-route-9
+failed ``electrical`` alone: the kept port buffers stood where placement
+had put them, up to 320 um from their ports, with 615 ps of slew.
+top-route-10 moves each scan output gate and port buffer beside its port
+before the clock tree, and its whole sign-off passed
+(``runs/signoff_dfe_top.rst``). Sign-off's worst setup path was a crossing
+in the ring root at +46.7 ps, so it read the scan output paths with more
+slack than the flow's own +11.5 ps; we did not trace the difference.
 
 Hold repair
 -----------

@@ -13,7 +13,7 @@ buffer in four 256x128 SRAMs.
 
 The routed top (645.8 x 235.4 um): the eight tiles in one row, the SRAMs
 north, the front-end bus south and the FEC bus north, the ring west. Drawn by
-`make top-final pictures` from run top-route-9.
+`make top-final pictures` from run top-route-10.
 
 ## Status
 
