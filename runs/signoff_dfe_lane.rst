@@ -43,9 +43,15 @@ Three of the 50 drawn mutants survive in lane-route-4's run::
   survivor 91 (control): rtl/lane_node.sv:316: 'finish && hold_addr == LA_SNAP' stuck at 1 (status_amp shadow)
   survivor 92 (control): rtl/lane_node.sv:299: 'hold_addr == LA_SNAP' stuck at 1 (snap_pos)
 
-The bench has no run that writes the other level registers after level 0
-and reads level 0 back, or that takes a transfer other than SNAP between a
-snapshot and the read of its shadows. They stay listed until it has.
+The tile bench's ``ring`` run now writes each level register in turn and
+reads all four back after each write, and reads the status shadows after a
+snapshot, after other transfers, after a dclk reset and after an rclk reset.
+With it, a function run (``--only lock,design,bench,mutants``) caught
+mutants 6 and 91, and the draws read 30 of 30 and 19 of 20. Mutant 92 still
+survives. It loads the dclk snapshot register on every transfer, but the
+shadows take that register only as a SNAP transfer finishes, and every SNAP
+loads it afresh at its start, so we found no sequence that shows it at a
+port. It stays listed.
 
 The rest of this record describes the runs before it.
 

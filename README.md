@@ -38,14 +38,15 @@ those two whole runs, from the project's own checks on the same layouts
 | Latency <= 8 / 11 stages | 5 | 7 |
 | Cells (about 25,000 / 14,000) | 23,360 synthesized, 27,761 placed (NUM_TAPS = 1) | 11,877 synthesized, 31,124 placed (10,992 of them hold buffers) |
 | Power at TT, workload | 15.16 mW | 162.9 mW with the tiles and SRAMs |
-| Mutants, coverage | 29/30 and 18/20 caught; 98.4% lines, 96.8% branches | 29/30 and 19/20 caught; 98.2% lines, 97.4% branches |
+| Mutants, coverage | 30/30 and 19/20 caught (function run after lane-route-4); 98.4% lines, 96.8% branches | 29/30 and 19/20 caught; 98.2% lines, 97.4% branches |
 | Scan: 12 / 104 chains within two flops | 262 to 263 flops | 281 to 282 flops |
 
 Open: the leakage-recovery ECO, which the specification plans and which has
 not been run, so the RVT floor is not yet judged; the top's own timing views
-(`make top-views`) are built but not compared with flat timing. Five
-mutants survive, three in the tile's draw and two in the top's, and are
-listed in the sign-off records. The top's 31,124 placed cells are over twice
+(`make top-views`) are built but not compared with flat timing. Three
+mutants survive, one in the tile's draw and two in the top's; we found no
+input sequence that shows any of them at a port, and they are listed in the
+sign-off records. The top's 31,124 placed cells are over twice
 its synthesized count, mostly hold buffers (`runs/top_layout.rst`).
 
 ## Using the repository
