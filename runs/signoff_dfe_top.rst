@@ -55,13 +55,17 @@ Lines from the reports::
 Surviving mutants
 -----------------
 
-Mutant 30 changes a bit of the amplitude accumulator's reset value that lies
-below the bits the weight takes, and every reload overwrites the
-accumulator's upper bits. Mutant 97 starts an SRAM read and loads the pair
-select on every transfer, not only on CAP_ADDR. The fetch register still
-loads only on CAP_ADDR, and reads are blocked while the capture runs, so we
-found no input sequence that shows it at a port. Neither has a test that
-catches it, and both stay listed.
+Mutant 30 changes bit 5 of an amplitude accumulator's reset value, below
+the bits the weight takes. The lane adapts only once its reload has ended
+with READY, and the reload sends the tap's amplitude, which forces the whole
+accumulator to the written weight with its low bits at 0. So the lane never
+adapts from the reset value, and register reads return written values. Mutant
+97 starts an SRAM read and loads the pair select on every transfer, not only
+on CAP_ADDR. The fetch register loads only in the cycle after a CAP_ADDR
+transfer's own read, which sets the pair select and the SRAM output afresh,
+and reads are blocked while the capture writes. We found no input sequence
+that shows either at a port, so neither has a test that catches it, and both
+stay listed.
 
 Flat timing
 -----------
