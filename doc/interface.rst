@@ -246,18 +246,15 @@ Bits    Field    Meaning
 15:0    data     write data, or the data read
 ======= ======== ==============================================================
 
-The top's ring root is node 0 and lane l is node l+1. A node looks at each
-frame with ``ring_in_valid`` set, and in the next rclk cycle drives the result
-on ``ring_out_*``:
+The top's ring root is node 0 and lane l is node l+1. Every node registers
+``ring_in_valid`` into ``ring_out_valid`` and, in the same rclk cycle, drives
+the frame on ``ring_in_data`` to ``ring_out_data``, changed as follows:
 
 - a frame with the response bit set passes unchanged;
-- a frame with hop count 0 is taken: it leaves with the response bit set, and
-  on a read with the register's value in the data field;
+- a frame with hop count 0 is answered: it leaves with the response bit set,
+  and on a read that the node takes, with the register's value in the data
+  field;
 - any other frame passes with its hop count one lower.
-
-``ring_out_valid`` is the registered ``ring_in_valid``. A frame that reaches the
-end of the top's return path with its response bit still clear leaves with its
-error bit set, so a bad hop count (9 to 15) is seen.
 
 A node takes a frame and acts on it only when its state machine is idle and
 its dclk domain is ready. Otherwise the frame returns with the error bit set
@@ -266,6 +263,71 @@ write to the same node returns an error, and software repeats it. Reads of
 unmapped addresses return 0 and writes to them, or to read-only registers, are
 ignored; neither sets the error bit. Frames to the command addresses 0x1F0 and
 0x1F1 are ignored as well.
+
+The top's return register passes the frame from ``u_lane7`` to
+``ring_out_*`` one rclk cycle later, and sets the error bit of a valid frame
+whose response bit is still clear. The ring is ten registers long (the root,
+eight lanes and the return register), so a frame driven on ``ring_in_*`` in
+rclk cycle c leaves the top in cycle c+10. A node ignores the error bit of a
+request, and an answer keeps it, so software sends every frame with the
+response and error bits clear.
+
+Bad hop counts
+~~~~~~~~~~~~~~
+
+No node lowers a hop count of 0, so a count never wraps. A valid frame with
+the response bit clear fares as follows, by the hop count h it carries at the
+top's ``ring_in_data``:
+
+========== ================================ ======================================= ===============================
+h          At the root                      At the lanes                            Back at the top's ``ring_out``
+========== ================================ ======================================= ===============================
+0          taken                            passes unchanged (answered)             answered by the root
+1 to 8     passes as h-1                    lane h-1 takes it, the others pass it   answered by lane h-1, hop 0
+9 to 15    passes as h-1                    each passes it one lower                hop h-9, response bit clear,
+                                                                                    error bit set, data unchanged
+========== ================================ ======================================= ===============================
+
+A frame with h from 9 to 15 changes no register anywhere, since no node
+takes it. Software must not send it again as it came back: its hop count is
+now h-9 (0 to 6), which addresses the root or a lane, and that node acts on
+it. For example, a write of H1 sent with h = 11 returns with hop 2 and the
+error bit, and sent again it writes H1 of lane 1, whose answer keeps the
+error bit, so the write looks refused although it landed. A frame sent with
+the response bit already set passes every node and the return register
+unchanged, with no error bit added.
+
+A tile on its own is a one-node ring: it takes h = 0 and passes every other
+count one lower, so in the testbench of the tile h from 1 to 15 comes back as
+h-1, unanswered.
+
+Frames without the valid bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node handles the data of a cycle whose ``ring_in_valid`` is 0 just as that
+of a valid frame, but it never takes it: no register, shadow or copy changes,
+no transfer starts, and ``ring_out_valid`` is 0 in the next cycle.
+
+=============================== ==================================================== ======
+Data on ``ring_in_data``        ``ring_out_data`` in the next rclk cycle             Effect
+=============================== ==================================================== ======
+Response bit set                unchanged                                            none
+Hop count 1 to 15               hop count one lower                                  none
+Hop count 0, a frame the node   response bit set, and on a read the register's value none
+would take                      in the data field
+Hop count 0, a frame the node   response and error bits set                          none
+would refuse
+=============================== ==================================================== ======
+
+The return register sets the error bit only for a valid frame, so the data
+of an idle cycle leaves the top as the nine nodes answered it. With
+``ring_in_data`` held at 0, for instance, the root answers a read of
+CAP_CTRL, and ``ring_out_data`` shows 0x4000_0000 with CAP_CTRL in its low
+bits (0x6000_0000 while the root would refuse it), with ``ring_out_valid`` at
+0. Just after ``rrst_n`` the tiles, which leave reset two rclk cycles before
+the root, answer the zeros that the root still drives, with the error bit.
+``ring_out_data`` carries a frame only while ``ring_out_valid`` is 1, and
+users must ignore it otherwise.
 
 Lane registers
 ~~~~~~~~~~~~~~

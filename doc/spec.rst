@@ -137,6 +137,19 @@ delays) follow the accumulators two cycles later. Each loop can be frozen
 (CTRL) or forced by a register write, and a forced load wins over an update in
 the same cycle.
 
+Software must set STEP before it relies on the floating taps, because the
+reset value (0xA888) lets no tap settle on any line we have measured. Its
+amplitude step of 8 moves a tap by up to 25 x 2^8 / 4096 = 1.6 LSB a block,
+and a weight reaches the decisions that correct it only eight blocks later,
+so the amplitude swings over 12 to 17 LSB around the reflection. On a line
+like the top testbench's (main cursor 26 LSB, h1 3 to 6 LSB, reflections of 3
+to 8 LSB anywhere in the delay range, noise up to 16 LSB) an amplitude step
+of 6 or less settles within 2 LSB, 7 settles on some lines only, and 8 or
+more on none. With the h1, level and phase steps of the reset value the limit
+is 5. For such a line software writes 0x9576 (h1 6, levels 7, amplitudes 5,
+phases 9), as the top testbench does. The measurement is in the run record
+Amplitude step of the floating taps.
+
 Ring and registers
 ------------------
 

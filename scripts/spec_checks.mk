@@ -1,0 +1,85 @@
+# Checks of the specification's statements in the simulator
+#
+#   make step-settle | step-settle-fails
+#   make ring-bench | ring-bench-fails
+
+ifndef check_simulate
+include tools/checks_tools.mk
+endif
+
+SPEC_OUT ?= build/spec
+SPEC_THREADS ?= 2
+
+# Amplitude step sweep
+# The lane model on the top testbench's line as drawn, with noise, and with an
+# 8 LSB reflection.
+STEP_SETTLE_FILES := rtl/dfe_pkg.sv tb/top_channel.sv model/dfe_lane_model.sv tests/step_settle_tb.sv
+STEP_SETTLE_LINES := bench noise16 reflection8
+STEP_SETTLE_ARGS_bench :=
+STEP_SETTLE_ARGS_noise16 := +noise=16
+STEP_SETTLE_ARGS_reflection8 := +reflection=8
+STEP_SETTLE_LOGS := $(foreach line,$(STEP_SETTLE_LINES),$(SPEC_OUT)/step_settle/$(line).log)
+STEP_SETTLE_CLAIMS := --settles 9576 --rings a888
+
+.PHONY: step-settle step-settle-fails
+step-settle: $(STEP_SETTLE_LOGS)
+	python3 tests/step_settle.py $(STEP_SETTLE_CLAIMS) $^ > $(SPEC_OUT)/step_settle/table.txt; \
+	  status=$$?; cat $(SPEC_OUT)/step_settle/table.txt; exit $$status
+
+$(SPEC_OUT)/step_settle/%.log: CHECK_SIM_THREADS = $(SPEC_THREADS)
+$(SPEC_OUT)/step_settle/%.log: $(STEP_SETTLE_FILES)
+	@mkdir -p $(@D)
+	printf '%s\n' $(abspath $(STEP_SETTLE_FILES)) > $(@D)/files.f
+	$(call check_simulate,$(@D)/files.f,step_settle_tb,$@.tmp,,$(STEP_SETTLE_ARGS_$*))
+	mv $@.tmp $@
+
+# The judge must refuse a claim that the sweep contradicts
+step-settle-fails: $(STEP_SETTLE_LOGS)
+	@if python3 tests/step_settle.py --settles a888 $^ > $(SPEC_OUT)/step_settle/fails.txt 2>&1; then \
+	  cat $(SPEC_OUT)/step_settle/fails.txt; echo "step-settle accepted a STEP that rings"; exit 1; fi
+	@grep 'STEP a888 does not settle' $(SPEC_OUT)/step_settle/fails.txt
+	@echo "step-settle rejects the bad claim, as it must"
+
+# Ring runs of both testbenches
+# Invalid frames and bad hop counts against the reference models, in the
+# simulator as well as in the sign-off bench.
+RING_MODEL ?= model/dfe_lane_model.sv
+RING_CELLS := $(addprefix tb/models/,AO22x1_ASAP7_75t_R.v ICGx1_ASAP7_75t_R.v INVx1_ASAP7_75t_R.v)
+RING_TOP_ONLY := rtl/dfe_top.sv rtl/capture_buffer.sv rtl/root_node.sv rtl/sram_256x128.sv $(wildcard rtl/top_*.sv)
+RING_RTL := rtl/dfe_pkg.sv $(filter-out rtl/dfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RING_BENCH_lane := $(RING_CELLS) $(filter-out $(RING_TOP_ONLY),$(RING_RTL)) $(RING_MODEL) tb/dfe_lane_tb.sv
+RING_BENCH_top := $(RING_CELLS) tb/models/fakeram_256x128.v $(RING_RTL) $(RING_MODEL) model/top_root_model.sv \
+  model/dfe_top_model.sv tb/top_channel.sv tb/dfe_top_tb.sv
+
+.PHONY: ring-bench ring-bench-lane ring-bench-top ring-bench-fails
+ring-bench: ring-bench-lane ring-bench-top
+
+ring-bench-lane ring-bench-top: CHECK_SIM_THREADS = $(SPEC_THREADS)
+ring-bench-lane ring-bench-top: ring-bench-%:
+	@mkdir -p $(SPEC_OUT)/ring/$*
+	@printf '%s\n' $(abspath $(RING_BENCH_$*)) > $(SPEC_OUT)/ring/$*/files.f
+	$(call check_simulate,$(SPEC_OUT)/ring/$*/files.f,dfe_$*_tb,$(SPEC_OUT)/ring/$*/sim.log,,+test=ring)
+	@tail -1 $(SPEC_OUT)/ring/$*/sim.log | grep -qx 'BENCH PASS' \
+	  || { tail -5 $(SPEC_OUT)/ring/$*/sim.log; echo "ring-bench $* FAIL"; exit 1; }
+	@echo "ring-bench $* PASS"
+
+# The same runs on a lane model that passes a frame without its valid bit
+# unchanged, as the model once did: both must fail on the ring data.
+RING_BAD_MODEL := $(SPEC_OUT)/ring/bad/dfe_lane_model.sv
+
+ring-bench-fails:
+	@mkdir -p $(dir $(RING_BAD_MODEL))
+	sed 's/      if (!frame\[F_RESP\]) begin/      if (ring_in_valid \&\& !frame[F_RESP]) begin/' \
+	  model/dfe_lane_model.sv > $(RING_BAD_MODEL)
+	@! cmp -s model/dfe_lane_model.sv $(RING_BAD_MODEL) \
+	  || { echo "ring-bench-fails: the model was not changed"; exit 1; }
+	@status=0; \
+	for level in lane top; do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) ring-bench-$$level \
+	    SPEC_OUT=$(SPEC_OUT)/ring/bad RING_MODEL=$(RING_BAD_MODEL) > $(SPEC_OUT)/ring/bad/$$level.txt 2>&1; then \
+	    echo "the $$level ring run passed on the bad model"; status=1; \
+	  elif grep -q 'ring_out_data' $(SPEC_OUT)/ring/bad/ring/$$level/sim.log; then \
+	    grep -m1 'ring_out_data' $(SPEC_OUT)/ring/bad/ring/$$level/sim.log; \
+	  else echo "the $$level ring run failed, but not on ring_out_data"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "ring-bench rejects the bad model, as it must"; fi; exit $$status
