@@ -2,79 +2,17 @@ Larimar-DFE integration
 =======================
 
 Chip integration receives Larimar-DFE as one hardened block, ``dfe_top``,
-which contains eight placements of the lane tile ``dfe_lane`` and four
-``fakeram_256x128`` SRAMs. Its ports, registers and resets are specified in
-the Larimar-DFE interface, and its floorplan, clocks and budgets in the
-Larimar-DFE specification. The top's die is 645.840 by 235.440 um.
+645.840 by 235.440 um. It contains eight placements of the lane tile
+``dfe_lane`` (67.068 by 106.110 um, all in orientation R0) and four
+``fakeram_256x128`` SRAMs, and runs on one supply at 1.0625 GHz (941 ps).
+Both levels are signed off, the tile in run lane-route-4 and the top in run
+top-route-10 on that tile. Every figure below comes from those two whole
+sign-off runs unless it names another run. The ports, registers and resets
+are specified in the Larimar-DFE interface, and the floorplan, clocks and
+budgets in the Larimar-DFE specification.
 
-Views
------
-
-The Makefile builds every view from a clean checkout. The top's netlist
-instantiates the tile and the SRAMs, so flat timing needs the views of both
-levels.
-
-=========== ============================= ============================= ===================================
-View        Tile (``dfe_lane``)           Top (``dfe_top``)             Notes
-=========== ============================= ============================= ===================================
-GDS         routed tile                   routed top, tiles and SRAMs
-                                          merged
-LEF         abstract, pins on M4 and M5,  abstract, pins on M4 and M5,  the top's supplies are its M9
-            supply pins on M6             supply on M9                  bump points
-Liberty     SS, TT, FF                    SS, TT, FF                    each corner written in a session
-                                                                        of its own
-Netlist     final, with scan              final, with scan
-SPEF        one                           one                           ASAP7 has one set of extraction
-                                                                        rules
-SDC         ``func``, ``shift``           ``func``, ``shift``
-Chain list  12 chains                     104 chains                    length and inversion of each chain
-=========== ============================= ============================= ===================================
-
-Each Liberty view is written with one corner loaded and without a driving cell
-on the clock port. With several corners loaded, the fast view takes the slow
-clock-to-output and hides hold misses at the next level. The SRAMs have a
-typical timing view only, so every figure that rests on them is an estimate and
-they carry a 10% derate. The chain list is planned and is written by the scan
-script.
-
-Port timing
------------
-
-Every port budget counts from the mean clock arrival at the top's registers,
-not from the dclk port. The budgets are the specification's:
-
-============================ ===================== ======= ======= =======================
-Ports                        Mode                  Setup   Hold    Driver, load
-============================ ===================== ======= ======= =======================
-``fe_*``                     ``func``              330 ps  0       BUFx2_ASAP7_75t_R
-``fec_*``                    ``func``              470 ps  0       4 fF
-``ring_*``                   ``func``              3.6 ns  0       BUFx2_ASAP7_75t_R, 4 fF
-Every port                   ``shift``             4 ns    0       BUFx2_ASAP7_75t_R, 4 fF
-============================ ===================== ======= ======= =======================
-
-In mode ``shift`` the budgets are 40% of the 10 ns test period, because the
-pattern generator and the signature register sit beside the block.
-
-The front end that drives ``fe_*`` and the FEC that takes ``fec_*`` must clock
-their registers at the top's mean register arrival, at each corner. Counted
-from the clock port instead, the FEC's 470 ps could not be met by any layout,
-and hold on ``fe_*`` would fail by about the insertion (Larimar-DFE
-specification, section Port budgets and the neighbours' clock latency). The
-latencies to match are filled in from the signed-off layout:
-
-======= =================================== ==========================
-Corner  Mean register arrival at the top    Source
-======= =================================== ==========================
-SS      550 ps                              sign-off, top-route-10
-TT      416 ps                              sign-off, top-route-10
-FF      341 ps                              sign-off, top-route-10
-======= =================================== ==========================
-
-In the hand-off SDC each port delay is stated against a reference pin at the
-mean register arrival, so it means the same in the chip's timing as in ours.
-
-Clocks
-------
+Clocks and the neighbours' latency
+----------------------------------
 
 ============ ============ ================= ==================================================
 Clock        Frequency    Port              Notes
@@ -86,9 +24,132 @@ Test clock   100 MHz      ``dclk``          drives the rclk domain too while ``s
                                             is 1
 ============ ============ ================= ==================================================
 
-dclk should come from the lane clock generator beside the southwest corner, so
-that its route to the port is short and its arrival is the reference that the
-neighbours match. rclk may stop during the self-test.
+Every port budget of the block counts from the mean clock arrival at the
+block's own registers, not from its clock port. The front end that drives
+``fe_*``, the FEC that takes ``fec_*`` and the ring's neighbours must therefore
+clock their registers at that arrival, measured from the edge at our clock
+port, at each corner. Counted from the port instead, the FEC's 470 ps could
+not be met by any layout, and hold on ``fe_*`` would fail by about the
+insertion (Larimar-DFE specification, section Port budgets and the
+neighbours' clock latency). The arrivals of the signed-off top are:
+
+======= ============= ============= ====================
+Corner  dclk, func    rclk, func    dclk, shift
+======= ============= ============= ====================
+SS      550 ps        344 ps        537 ps
+TT      416 ps        279 ps        407 ps
+FF      341 ps        245 ps        335 ps
+======= ============= ============= ====================
+
+These are sign-off's mean register arrivals in top-route-10. The top's
+registers on port paths lie within 26 ps of the dclk mean at every corner.
+Flat timing of the same layout puts all 27,279 dclk clock pins, tiles
+included, between 483.6 and 554.2 ps at SS, a skew of 70.6 ps (run record
+Flat timing and the own checks on the routed levels).
+
+dclk should come from the lane clock generator beside the southwest corner,
+so that its route to the port is short. rclk may stop during the self-test.
+
+Ports and budgets
+-----------------
+
+Ports sit on M5 along the south edge (``fe_*``, the scan ports, ``dclk``) and
+the north edge (``fec_*``), and on M4 along the west edge (ring, ``rclk`` and
+the resets). Every port is buffered inside the block. The budgets are the
+specification's, and the block meets its share of each at every corner with
+the derates and uncertainties of the Larimar-DFE specification, section
+Timing budgets and corners.
+
+=============================== ===== ====== ============ ============ =======================
+Ports                           Dir   Clock  Setup budget Hold budget  Driver or load
+=============================== ===== ====== ============ ============ =======================
+``fe_data``, ``fe_valid``       in    dclk   330 ps       0            BUFx2_ASAP7_75t_R
+``fec_data``, ``fec_valid``     out   dclk   470 ps       0            4 fF
+``ring_in_*``                   in    rclk   3.6 ns       0            BUFx2_ASAP7_75t_R
+``ring_out_*``                  out   rclk   3.6 ns       0            4 fF
+``scan_in``, ``scan_en``        in    dclk   376 ps       0            BUFx2_ASAP7_75t_R
+``scan_out``                    out   dclk   376 ps       0            4 fF
+``drst_n``, ``rrst_n``          in    both   941 ps       none         BUFx2_ASAP7_75t_R
+``scan_mode``                   in    none   static       static       BUFx2_ASAP7_75t_R
+Every port, mode ``shift``      both  dclk   4 ns         0            as above
+=============================== ===== ====== ============ ============ =======================
+
+An input budget is the time that the outside takes after the launching edge,
+and an output budget the time that the outside needs before the capturing
+edge. In the functional mode ``scan_en`` is held at 0, and its budget is timed
+in mode ``shift``. Each raw reset counts from its own clock (``drst_n`` from
+dclk, ``rrst_n`` from rclk) and is bounded to one dclk period to its
+synchronizers, without a hold check. In mode ``shift`` the pattern generator
+and the signature register take 40% of the 10 ns test period on each side.
+
+Put against the arrivals above, the functional budgets give the following
+windows, in ps after the dclk or rclk edge at our port. For example, at SS the
+front end's register is clocked at 550 ps, so ``fe_*`` must be settled at our
+pins by 550 + 330 = 880 ps and must not change before 550 ps. A hold budget
+of 0 leaves the neighbour's own clock-to-output as its hold margin.
+
+======= ===================== ====================== ======================= ========================
+Corner  ``fe_*`` settled by   ``fec_*`` settled by   ``ring_in_*`` settled   ``ring_out_*`` settled
+                                                     by                      by
+======= ===================== ====================== ======================= ========================
+SS      880                   1,021                  3,944                   4,744
+TT      746                   887                    3,879                   4,679
+FF      671                   812                    3,845                   4,645
+======= ===================== ====================== ======================= ========================
+
+An output is settled by the arrival plus the period less its budget, so
+``fec_*`` at SS is settled by 550 + 941 - 470 = 1,021 ps. An output changes
+only after the arrival of the edge that launches it.
+
+The tile's own views are handed over too, for flat timing of the top. Its
+budgets count in the same way from the tile's mean register arrival, which
+the top's tree places at the top's. In lane-route-4 that arrival is 239 ps
+(SS), 177 ps (TT) and 141 ps (FF) for dclk, and 119, 85 and 65 ps for rclk,
+from the tile's pins.
+
+=============================== ===== ====== ============ ============
+Tile ports                      Dir   Clock  Setup budget Hold budget
+=============================== ===== ====== ============ ============
+``smp_data``, ``smp_valid``     in    dclk   250 ps       20 ps
+``dec_data``, ``dec_valid``     out   dclk   250 ps       0
+``scan_in``, ``scan_en``        in    dclk   250 ps       20 ps
+``scan_out``                    out   dclk   250 ps       0
+``ring_*``                      both  rclk   3.6 ns       0
+=============================== ===== ====== ============ ============
+
+Supplies and static drop
+------------------------
+
+The block has one supply domain, VDD and VSS, at 0.70 V typical (0.63 V at SS
+and 0.77 V at FF). The top's supply pins are its M9 straps, 1.6 um wide and
+running the die's height, 60 for VDD and 61 for VSS, in pairs every 10.8 um
+of an M8 and M9 mesh. The tile's supply pins are its M6 straps, on which the
+top drops M7 straps.
+
+Sign-off computes the top's drop with the mesh fed only at bump points. The
+layout places each rail's bumps about 50 um apart, VDD on 13 strap columns in
+5 rows and VSS on 13 columns in 4 rows, the rails offset by half a pitch. Each
+bump is taken as a 16 um pad that feeds its strap at five points 4 um apart,
+which gives 325 feed points on VDD and 260 on VSS. This bump map is an
+estimate. Once the chip's bump map is known, the top's feed points must
+follow it and the top's drop must be judged again.
+
+The specification allows 3% static drop per rail, 1% of it the tile's (from
+its M6 pins to the cell rails) and 2% the top's (from the bumps to the tiles'
+M6 pins). The drops of the levels add.
+
+======= ================ ================ ================ ======================
+Rail    Tile (1%)        Top (2%)         Sum (3%)         Runs
+======= ================ ================ ================ ======================
+VDD     0.33%, 2.3 mV    1.60%, 11.2 mV   1.93%            lane-route-4,
+                                                           top-route-10
+VSS     0.36%, 2.5 mV    1.87%, 13.1 mV   2.23%            lane-route-4,
+                                                           top-route-10
+======= ================ ================ ================ ======================
+
+Drop in the chip's own grid and package comes on top of these. The power at
+TT on the sign-off workload is 162.9 mW, 145.2 mW of it in the tiles and
+SRAMs (top-route-10). The SRAMs are counted at 3 mW each, an estimate.
 
 Resets
 ------
@@ -105,41 +166,48 @@ Reset of one domain.
 At power-up both domains hold defaults, and each ring node sends them to its
 dclk copies before the lanes run. A lane node takes INIT's four rclk cycles and
 then 9 + 2 x ``NUM_TAPS`` transfers of six rclk cycles (START, the registers
-with a copy and READY). That is 82 rclk cycles with two taps (70 with one), or
-about 0.66 us, after the tile's rclk domain leaves reset, with dclk running.
-The top's node needs 22 cycles. Blocks sent on ``fe_*`` before the lanes run
-are dropped and leave with ``fec_valid`` low.
+with a copy and READY). With ``NUM_TAPS`` = 1, as built, that is 70 rclk
+cycles, or 0.56 us, after the tile's rclk domain leaves reset, with dclk
+running. The top's node needs 22 cycles. Blocks sent on ``fe_*`` before the
+lanes run are dropped and leave with ``fec_valid`` low.
 
 Register ring
 -------------
 
 Software reaches every register through 32-bit frames on ``ring_in_*``, which
-return on ``ring_out_*``. The top's root is node 0 and lane l is node l+1, and a
-frame's hop count is the number of nodes that it passes before its target. Each
-node adds one rclk cycle, so a frame comes back after passing all nine nodes.
-A frame returns with its response bit set, and on a read with the data. A
-frame returns with its error bit set when its node was busy or reloading, or
-when its hop count was 9 or more, and software repeats it. A write keeps its
-node busy for about six rclk cycles. Status and capture words are read after a
-snapshot or a fetch, as the Larimar-DFE specification, section Capture, shows.
-The frame format and the register map are in the Larimar-DFE interface,
-section The ring.
+return on ``ring_out_*``. The top's root is node 0 and lane l is node l+1, and
+a frame's hop count is the number of nodes that it passes before its target.
+The ring is ten rclk registers long (the root, eight lanes and the top's
+return register), so a frame sent in rclk cycle c leaves in cycle c+10.
+Software sends every frame with its response and error bits clear. A frame
+returns with its response bit set, and on a read with the data. It returns
+with its error bit set when its node was busy or reloading, and software
+repeats it. A frame with a hop count of 9 or more returns with its error bit
+set and a lower hop count, and must not be sent again as it came back.
+``ring_out_data`` carries a frame only while ``ring_out_valid`` is 1. A write
+keeps its node busy for about six rclk cycles. The frame format, the register
+map and the cases of bad hop counts are in the Larimar-DFE interface, section
+The ring.
 
-Scan and self-test
+Software must write STEP before it relies on the floating taps, because with
+its reset value no tap settles on the lines that we measured (Larimar-DFE
+specification, section Adaptation).
+
+Test mode and scan
 ------------------
 
 The block has 104 scan chains on ``scan_in[103:0]`` and ``scan_out[103:0]``.
-Chains 0 to 7 are the top's, and chain 8+12l+c is chain c of lane l behind a
-few top flops. All chains are of equal length to within two flops, 281 or
-282 flops each in the routed top, so the chip's pattern
-generator can load them in parallel. The chip holds the block as follows
-during the self-test:
+Chains 0 to 7 are the top's own, and chain 8+12l+c is chain c of lane l, whose
+tile holds 12 chains, behind a few top flops. In the routed top every chain
+holds 281 or 282 flops, so the chip's pattern generator can load them in
+parallel. A tile chain alone holds 262 or 263 flops. The chip holds the block
+as follows during the self-test:
 
 ============== ==============================================================
 Input          Value
 ============== ==============================================================
-``scan_mode``  1 throughout the self-test
-``scan_en``    1 to shift, 0 for a capture
+``scan_mode``  1 throughout the self-test, 0 in use
+``scan_en``    1 to shift, 0 for a capture, 0 in use
 ``dclk``       the 100 MHz test clock
 ``drst_n``     1, because the reset ports drive the resets directly in test
 ``rrst_n``     1, for the same reason
@@ -147,36 +215,100 @@ Input          Value
 
 Nothing else needs a driven value. With ``scan_mode`` at 1 the block forces
 ``fe_*`` and ``ring_in_*`` (and each tile its ``smp_*`` and ``ring_in_*``) to 0
-ahead of their first flop, blocks the SRAM outputs to 0 and holds their enables
-off, so no unknown value reaches a chain. ASAP7's scan flop has an inverted
-output only, so a chain may invert between its ends, and the chain list gives
-each chain's inversion for the signature register.
+ahead of their first flop, clocks the rclk domains from dclk, bypasses the
+reset synchronizers, blocks the SRAM outputs to 0 and holds their enables off,
+so no unknown value reaches a chain (Larimar-DFE interface, section Test
+mode). Each ``scan_out`` is gated by ``scan_en`` and reads 0 while it is low.
+ASAP7's scan flop has an inverted output only, so a chain may invert between
+its ends. The layout writes a chain list with each chain's length and
+inversion, which the signature register needs.
 
-Supplies
---------
+Views and how to rebuild them
+-----------------------------
 
-The block has one supply domain, VDD and VSS, at 0.70 V typical (0.63 V at the
-slow corner). The top's grid is an M8 and M9 mesh, fed at bump points on M9.
-The layout places each rail's bump points about 50 um apart (an estimate, to be
-matched to the chip's bump map), and the sign-off drop is computed with the
-grid fed at those points only. The block keeps its static drop within 3% per
-rail, of which 2% is the top's and 1% the tile's. Drop in the chip's own grid
-and package comes on top. The expected power, about 100 mW with the SRAMs at
-3 mW each, is an estimate (Larimar-DFE specification, section Derived sizes
-and margins).
+``make handoff`` builds the views of both levels, for the closed design and
+for the leakage-recovery ECO, under ``build/handoff/LEVEL/DESIGN``, where
+LEVEL is ``dfe_lane`` or ``dfe_top`` and DESIGN is ``closed`` or ``eco``.
+It reads the routed layouts where the flow leaves them, never runs the flow,
+and stops with the name of every input that is missing. Both designs take
+about a minute on two cores and come to 48 files and about 930 MB.
+
+=============================== ==================================================================
+File                            Contents
+=============================== ==================================================================
+``gds/LEVEL.gds``               the merged GDS, the top with its tiles (the SRAMs are black boxes)
+``lef/LEVEL.lef``               the abstract, signal pins on M4 and M5, supply pins on M6 (tile)
+                                or M9 (top)
+``lib/LEVEL_CORNER.lib``        the functional timing model at SS, TT and FF, each written in a
+                                session of its own without a driving cell on the ports
+``verilog/LEVEL.v``             the routed netlist with its scan chains
+``verilog/LEVEL_pg.v``          the same netlist with VDD and VSS on every cell and macro
+``spef/LEVEL_CORNER.spef``      the parasitics at SS, TT and FF
+``sdc/LEVEL_MODE.sdc``          the constraints of modes ``func`` and ``shift``
+``MANIFEST.csv``                every file above with its size, sha256, sources, commit and the
+                                make command that wrote it
+=============================== ==================================================================
+
+The copies are the flow's own files and views. The netlist with supply pins
+and the parasitics are written from the routed DEF by the layout tool. The
+netlist leaves out the cells that have no signal pin (taps, fill, decaps), as
+the netlist without supply pins does. ASAP7 has one set of extraction rules, so the SPEF of the three corners hold the same
+parasitics and the corners differ only in their libraries. Each is extracted
+under its corner's name with the flow's layer resistances, and on the
+signed-off layouts it equals the flow's own SPEF net by net.
+
+The SDC files are the project's own constraints. They source
+``/opt/signoff/sdc.tcl`` from the sign-off installation, whose
+``at_mean_arrival`` places every port delay against a reference register at
+the mean clock arrival. The chip's timing must either source the same file or
+state the port delays with the arrivals of section Clocks and the neighbours'
+latency, with the same numbers.
+
+The variables name the inputs, so a hand-off can be built from other folders
+(``HANDOFF_LANE_CLOSED``, ``HANDOFF_TOP_CLOSED``, ``HANDOFF_LANE_ECO``,
+``HANDOFF_TOP_ECO``, and ``HANDOFF_OUT`` for the result). ``HANDOFF_DESIGNS``
+picks ``closed``, ``eco`` or both, and ``HANDOFF_LANE_MODES="func shift"``
+adds the tile's shift-mode timing models (``LEVEL_shift_CORNER.lib``) once
+they exist. ``make handoff-fails`` shows that a hand-off without a tile's
+layout stops.
 
 Leakage-recovery ECO
 --------------------
 
-Once the closed design signs off, a leakage-recovery ECO runs as a script on
-its database, with the RTL and the flow scripts of the closed design unchanged.
-It swaps cells that have slack to RVT in place, until RVT is 30% or more of the
-cells in the tile and in the top, with every timing target still met. The clock
-network keeps its LVT cells. The ECO has its own sign-off configurations,
-``dfe_lane_eco`` and ``dfe_top_eco``, with the same limits, and reports the Vt
-mix and the TT leakage before and after.
+Once the closed design signs off, a leakage-recovery ECO swaps cells that have
+slack to RVT in place, until RVT is 30% or more of the cells in the tile and
+in the top, with every timing target still met. The clock network keeps its
+LVT cells. The ECO has its own sign-off configurations, ``dfe_lane_eco`` and
+``dfe_top_eco``, with the same limits.
 
-For the chip, the ECO changes no outline, pin or LEF. It replaces the GDS, the
-netlists, the Liberty views and the SPEF. Because the clock network is not
-touched, the mean register arrival handed over for the closed design stays
-valid, and the neighbours' latency does not change.
+For the chip, the ECO changes no outline, pin or LEF, and replaces the GDS,
+the netlists, the Liberty views and the SPEF. Its files keep the closed
+design's names under ``build/eco``. The top's ECO timing models and abstract
+are written by ``make handoff-eco-top-views`` from the ECO top's DEF and SPEF
+and the ECO tile's views, one corner a session, in the same way as the closed
+top's. ``make handoff`` runs it when any of them is missing.
+
+Open items
+----------
+
+- The ECO has not run yet, so its part of the hand-off has not been built. Only
+  the method was tried. With the ECO inputs pointed at the closed layouts,
+  ``make handoff`` wrote all 48 files, and the top's timing models written
+  from the DEF were identical to those of the closed top, byte for byte at
+  SS, TT and FF. Its LEF held the same lines in another order.
+- The hand-off has been built only from a copy of the layouts of
+  lane-route-4 and top-route-10. It must be built again from the build
+  folders, and its manifest checked against those runs, before it is
+  released.
+- The mean register arrivals of the ECO must be read from its sign-off before
+  they replace the table above. We expect no change, since the clock network
+  keeps its cells.
+- The tile's shift-mode timing models do not exist yet, and the top's models
+  cover the functional mode only.
+- The SRAMs have a typical timing view only, so every figure that rests on
+  them is an estimate, and they carry a 10% derate.
+- The top's own timing models have not been compared with flat timing.
+- The bump map is an estimate until the chip's is known.
+- The chain list is not yet part of the hand-off. It stays with the layout
+  of each level.
+- The constraints need the sign-off installation's ``sdc.tcl``.
