@@ -21,7 +21,9 @@ space := $(empty) $(empty)
 include tools/tools.mk
 include tools/top.mk
 include tools/top_views.mk
+include scripts/handoff.mk
 include scripts/checks.mk
+include scripts/spec_checks.mk
 
 BUILD ?= build/flow/$(LEVEL)
 
@@ -283,6 +285,17 @@ early: build/flow/dfe_lane/placed.def
 
 ci: function
 	$(MAKE) --no-print-directory place check-layout check-layout-fails equivalence early LEVEL=dfe_lane
+
+# Cells of each routed level by class, and hold cells by the group of
+# endpoints that they pad
+.PHONY: cell-classes
+cell-classes:
+	python3 scripts/cell_classes.py --level dfe_lane --netlist build/flow/dfe_lane/final.v \
+	  --lef $(LAYOUT_LEFS) > build/flow/dfe_lane/cell_classes.txt
+	cat build/flow/dfe_lane/cell_classes.txt
+	python3 scripts/cell_classes.py --level dfe_top --netlist $(TOP_BUILD)/final.v \
+	  --lef $(LAYOUT_LEFS) $(ASAP7_LEF_DIR)/fakeram_256x128.lef $(TOP_TILE_LEF) > $(TOP_BUILD)/cell_classes.txt
+	cat $(TOP_BUILD)/cell_classes.txt
 
 # Small copies of the layout pictures for the documents (ImageMagick)
 .PHONY: pictures

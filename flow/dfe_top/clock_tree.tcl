@@ -153,6 +153,32 @@ foreach iterm $test_loads {
     $iterm connect $test_net
 }
 
+# Ring registers' tap
+# The test clock mux drives the tiles' rclk pins and the top's own rclk
+# registers (ring root, ring return, capture word). The top's registers get
+# a branch of their own, whose tree the builder brings near the other
+# registers' time in shift mode (clock_tree_done.tcl checks it), while the
+# tiles' rclk pins stay where they are.
+set mux_net [[[$block findInst u_rclk_mux.u_mux] findITerm Y] getNet]
+set ring_loads {}
+foreach iterm [$mux_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "dfe_lane"} continue
+    lappend ring_loads $iterm
+}
+set ring_buffer [odb::dbInst_create $block [$db findMaster $::env(TOP_TRUNK_CELL)] rclk_registers]
+$ring_buffer setLocation [um [expr {$mux_x + 2.0}]] [um $mux_y]
+$ring_buffer setPlacementStatus PLACED
+[$ring_buffer findITerm A] connect $mux_net
+set ring_net [odb::dbNet_create $block rclk_registers_net]
+$ring_net setSigType CLOCK
+[$ring_buffer findITerm Y] connect $ring_net
+foreach iterm $ring_loads {
+    $iterm disconnect
+    $iterm connect $ring_net
+}
+puts "Ring registers' tap: [llength $ring_loads] loads"
+
 # Scan output cells
 # Each top chain's scan_en gate and port buffer go beside their port at the
 # southwest corner. Placed with the chain, the kept buffers drove up to
@@ -200,6 +226,6 @@ foreach inst [$block getInsts] {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-lappend gated_nets [[[[$block findInst u_rclk_mux.u_mux] findITerm Y] getNet] getName]
+lappend gated_nets [[[[$block findInst u_rclk_mux.u_mux] findITerm Y] getNet] getName] rclk_registers_net
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $::env(CTS_BUF_LIST)
 set ::env(CTS_ARGS) [list -clk_nets {dclk_registers_net rclk} -buf_list $::env(CTS_BUF_LIST)]

@@ -13,7 +13,11 @@ estimate_parasitics -placement
 # Balance
 # The top's registers are to meet the tiles' mean register arrival at SS.
 # Where they come early, delay cells go in ahead of the register tap, one at
-# a time, each driving only the next one's input. The SDC is read with the
+# a time, each driving only the next one's input. Routing brings the top's
+# tree about 35 ps (SS) earlier than the estimate here and the tiles' pins
+# about 10 ps, so the target lies TOP_BALANCE_OFFSET after the tiles' mean.
+# Balanced to the mean itself, the routed top's registers came 36 ps ahead
+# of the tiles' (top-route-12), and flat skew reached 91 ps. The SDC is read with the
 # built tree only afterwards, since its port delays refer to the
 # registers' mean arrival.
 set ::clock_tree_built 1
@@ -25,7 +29,7 @@ set feed [[$tap findITerm A] getNet]
 unset_dont_touch [get_nets [$feed getName]]
 set load [get_pins dclk_registers/A]
 set box [$tap getBBox]
-for {set step 0} {$tile_mean - $top_mean > $::env(TOP_BALANCE_TOLERANCE) && $step < 8} {incr step} {
+for {set step 0} {$tile_mean + $::env(TOP_BALANCE_OFFSET) - $top_mean > $::env(TOP_BALANCE_TOLERANCE) && $step < 8} {incr step} {
     set net [get_nets -of_objects $load]
     set cell [insert_buffer -net [get_full_name $net] -buffer_cell $::env(TOP_BALANCE_CELL) -load_pins $load \
         -buffer_name dclk_balance_$step -net_name dclk_balance_net_$step \
@@ -114,6 +118,73 @@ estimate_parasitics -placement
 
 # Port budgets from the built tree, both modes
 top_modes
+estimate_parasitics -placement
+
+# Test clock alignment
+# In shift mode the test clock mux clocks the top's ring registers from the
+# dclk port. The chains interleave them with dclk registers, so that no scan
+# hop joins two rclk registers, which the functional mode would hold to
+# rclk's 200 ps of uncertainty. On one tree with the tiles' rclk pins they
+# came 100 ps (FF) ahead of the other registers, and each hop from a ring
+# register took up to eight hold buffers (top-route-10). On the branch of
+# their own they come within 11 ps of the others (top-route-11c). Should they
+# come earlier than TOP_TEST_CLOCK_TOLERANCE, delay cells go in ahead of the
+# branch until they meet the others' mean arrival in shift mode at SS.
+proc clock_sinks {net} {
+    set found {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set net [lindex $frontier end]
+        set frontier [lrange $frontier 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            foreach out [[$iterm getInst] getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend frontier [$out getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pins scene} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [pin_arrival $pin $scene]}] }
+    expr {$total / [llength $pins]}
+}
+
+set ring_pins [clock_sinks [$block findNet rclk_registers_net]]
+set register_pins {}
+set count 0
+foreach pin [clock_sinks [$block findNet dclk_registers_net]] {
+    if {[incr count] % 8 == 0} { lappend register_pins $pin }
+}
+set register_mean [mean_arrival $register_pins shift_ss]
+set ring_mean [mean_arrival $ring_pins shift_ss]
+puts [format "Test clock: %d ring registers at %.1f ps, the others at %.1f ps (shift, SS)" \
+    [llength $ring_pins] $ring_mean $register_mean]
+set ring_tap [$block findInst rclk_registers]
+set load [get_pins rclk_registers/A]
+set box [$ring_tap getBBox]
+for {set step 0} {$register_mean - $ring_mean > $::env(TOP_TEST_CLOCK_TOLERANCE) && $step < 12} {incr step} {
+    set net [get_nets -of_objects $load]
+    set cell [insert_buffer -net [get_full_name $net] -buffer_cell $::env(TOP_BALANCE_CELL) -load_pins $load \
+        -buffer_name rclk_balance_$step -net_name rclk_balance_net_$step \
+        -location [list [expr {double([$box xMin]) / $dbu - 1.0 - $step}] [expr {double([$box yMin]) / $dbu}]]]
+    set load [get_pins [get_full_name $cell]/A]
+    estimate_parasitics -placement
+    set ring_mean [mean_arrival $ring_pins shift_ss]
+    puts [format "Test clock: delay cell %d, the ring registers at %.1f ps" [expr {$step + 1}] $ring_mean]
+}
+foreach inst [$block getInsts] {
+    if {[string match rclk_balance_* [$inst getName]] || [$inst getName] eq "rclk_registers"} { $inst setDoNotTouch 1 }
+}
+detailed_placement
 estimate_parasitics -placement
 top_figures cts_tree
 

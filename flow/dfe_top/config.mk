@@ -99,7 +99,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
 export TOP_BALANCE_TOLERANCE = 10
+export TOP_BALANCE_OFFSET = 25
 export TOP_BALANCE_CELL = BUFx4_ASAP7_75t_L
+
+# The ring registers' branch in shift mode, against the other registers'
+# mean arrival at SS (clock_tree_done.tcl). One cell moves them about 27 ps.
+export TOP_TEST_CLOCK_TOLERANCE = 20
 
 # The SRAMs' clock comes 50 ps ahead of the registers' mean, from a net of
 # the register tree within 80 um of each pair's buffer.
@@ -116,6 +121,10 @@ export HOLD_SLACK_MARGIN = 20
 # Global routing
 # Repairs on global routes see both modes again.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export TOP_GLOBAL_ROUTE_HOLD_MARGIN = -40
+
+# Ring inputs' minimum delay in the repairs, below the SDC's (modes.tcl)
+export TOP_RING_INPUT_HOLD_LEAD = 40
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_figures.tcl
 
 # Detailed routing

@@ -14,6 +14,16 @@ proc top_modes {} {
     read_sdc $::env(TOP_SDC)
     set_propagated_clock [all_clocks]
 
+    # Ring inputs, for the repairs only
+    # Flat timing refers the ring ports to the mean of every rclk register
+    # of the hierarchy, the tiles' ring nodes among them, which come about
+    # 70 ps (FF) ahead of the top's own ring registers. The top's own timing
+    # sees only the latter and left the ring inputs 10.7 ps short of hold in
+    # flat timing (top-route-12). The repairs take the ring inputs' minimum
+    # delay TOP_RING_INPUT_HOLD_LEAD lower than the SDC does.
+    set_input_delay {*}[at_mean_arrival rclk] -min -$::env(TOP_RING_INPUT_HOLD_LEAD) \
+        [get_ports {ring_in_data[*] ring_in_valid}]
+
     read_sdc -mode shift $::env(TOP_SHIFT_SDC)
     define_scene shift_ss -mode shift -liberty $::env(SS_LIB_FILES)
     define_scene shift_ff -mode shift -liberty $::env(FF_LIB_FILES)
