@@ -143,6 +143,50 @@ as views, does not see. The repairs now take the ring inputs' minimum delay
 modes only). Flat hold at FF is then +3.0 ps, on ``ring_in_valid``
 (top-route-13d), the least margin of the top.
 
+Feeder tap
+----------
+
+In top-route-14 the front-end capture registers sit about 24 ps (FF)
+after the reference register of the input delays: at FF ``fe_data[51]``
+launches at 338.5 ps and ``u_feeder.g_lane[0].samples[51]`` captures at
+399.8 ps late, and the path takes two HB3 cells (53 ps). Sign-off reads the
+front-end inputs at FF at a least of +15.3 ps and a median of +38.9 ps, the
+feeder to the tiles' sample pins at a least of +45.6 ps, and the feeder to
+the capture buffer at a least of +25.8 ps. top-route-15 gave the feeder's
+clock gates and valid registers a tap of their own off the trunk, balanced
+with delay cells to the other registers' mean at SS (lead 0 ps), and
+top-route-15e to 20 ps before it. Both were worse and were dropped:
+
+============== ======= =========== =============== ==========
+Run            Hold    Front-end   Tile to output  Cell area
+               buffers inputs      stage           um2
+============== ======= =========== =============== ==========
+top-route-14   8,286   3,728       134             3,797.4
+top-route-15   12,084  6,284       518             3,980.2
+top-route-15e  10,852  5,368       484             3,951.3
+============== ======= =========== =============== ==========
+
+Measured over the register tap alone, the other registers' mean was 51 ps
+earlier at the tree step than over all registers, so the balance put four
+delay cells ahead of the register tap where it had put one, and the top's
+registers ended 42 ps after the tiles' at SS, which padded the tile to
+output stage paths again. Why the front-end group grew by another 2,500
+buffers was not traced further. top-route-16 returned to the flow of
+top-route-14.
+
+Sign-off of top-route-14
+------------------------
+
+``signoff run --only slack,electrical,clocks,power`` on top-route-14 passed
+all four checks: setup +138.9 ps at SS, hold +5.0 ps (shift mode, FF), clock
+skew 92.9 ps and port skew 64.5 ps. The least hold is a scan hop from a ring
+register to the fetch word (``u_root.cap_word[225]`` at 319.6 ps to
+``u_capture.fetch_word[89]`` at 394.6 ps, one HB4 cell); the ring
+registers meet the other registers' mean in shift mode at SS, not every
+branch. Hold had +14.4 ps in top-route-10, and flat timing now has +3.0 ps
+on ``ring_in_valid``. Both margins are small, and the hand-off record says
+so.
+
 Groups that stay padded
 -----------------------
 

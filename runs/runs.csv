@@ -36,3 +36,13 @@ top-route-7,2026-12-22,45e46d8+,dfe_top,GDS and partial sign-off,89.3,0.0,18.5,,
 top-route-8,2026-12-22,45e46d8+,dfe_top,GDS,89.3,0.0,18.5,,0,4061.8,4.74,31978
 top-route-9,2026-12-22,76e664a,dfe_top,GDS and whole sign-off (FAIL: electrical),13.1,0.0,18.2,,0,4008.0,4.68,30839
 top-route-10,2026-12-22,b24639e,dfe_top,GDS and whole sign-off (SIGNOFF PASS),46.7,0.0,14.4,,0,4031.9,4.70,31124
+top-route-11,2026-12-22,b6c3e20+,dfe_top,GDS (ring registers' branch with one delay cell; global-route hold margin -40 ps),127.4,0.0,18.9,,,3768.2,4.40,28251
+top-route-11b,2026-12-22,b6c3e20+,dfe_top,GDS (as 11 with global-route hold margin 0 ps),115.4,0.0,18.7,,,3825.6,4.46,28696
+top-route-11c,2026-12-22,b6c3e20+,dfe_top,GDS (as 11 without the delay cell),96.0,0.0,12.2,,,3701.9,4.32,28517
+top-route-12,2026-12-22,b6c3e20+,dfe_top,GDS and partial sign-off (flat timing FAIL: ring_in hold -10.7 ps),96.0,0.0,12.2,,,3701.9,4.32,28517
+top-route-13,2026-12-22,b6c3e20+,dfe_top,GDS (ring inputs 40 ps lower in the repairs),122.3,0.0,16.0,,,3777.6,,
+top-route-13d,2026-12-22,b6c3e20+,dfe_top,GDS and flat timing (as 13 with the balance 25 ps after the tiles),139.7,0.0,16.5,,,3797.4,4.43,28027
+top-route-14,2026-12-22,babe2da,dfe_top,GDS and partial sign-off (slack electrical clocks power PASS),139.7,0.0,16.5,,,3797.4,4.43,28027
+top-route-15,2026-12-22,babe2da+,dfe_top,GDS (feeder tap at the registers' mean; dropped),114.7,0.0,15.0,,,3980.2,,
+top-route-15e,2026-12-22,babe2da+,dfe_top,GDS (feeder tap 20 ps early; dropped),112.5,0.0,16.7,,,3951.3,4.61,30632
+top-route-16,2026-12-22,babe2da,dfe_top,GDS (the flow of top-route-14 again; same DEF),139.7,0.0,16.5,,,3797.4,4.43,28027
