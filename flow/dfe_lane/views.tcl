@@ -1,12 +1,16 @@
-# The tile's views for the top: a Liberty model of one corner, and the
-# abstract LEF
+# The tile's views for the top: a Liberty model of one mode and corner, and
+# the abstract LEF
 #
 # Each corner is written in a session of its own, with only that corner's
 # libraries read. With several loaded, every model took the slow corner's
 # clock-to-output. The constraints have no set_driving_cell, which the model
-# would otherwise count into every arc.
+# would otherwise count into every arc. The functional model keeps the name
+# dfe_lane_CORNER; the shift model, dfe_lane_shift_CORNER, times ring_out_*
+# from dclk through the test clock mux, as the tile runs in test mode.
 
 set view_corner $::env(TILE_VIEW_CORNER)
+set view_mode [expr {[info exists ::env(TILE_VIEW_MODE)] ? $::env(TILE_VIEW_MODE) : "func"}]
+set view_name [expr {$view_mode eq "func" ? "$::env(DESIGN_NAME)_$view_corner" : "$::env(DESIGN_NAME)_${view_mode}_$view_corner"}]
 set out $::env(TILE_VIEWS)
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,8 +23,8 @@ set_propagated_clock [all_clocks]
 
 # The model carries the tile's own clock tree, with no latency from outside
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $out/$::env(DESIGN_NAME)_$view_corner.lib
+write_timing_model -library_name $view_name $out/$view_name.lib
 
-if {$view_corner eq "SS"} {
+if {$view_mode eq "func" && $view_corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
