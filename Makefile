@@ -24,6 +24,8 @@ include tools/top_views.mk
 include scripts/handoff.mk
 include scripts/checks.mk
 include scripts/spec_checks.mk
+include scripts/view_checks.mk
+include eco/eco.mk
 
 BUILD ?= build/flow/$(LEVEL)
 
@@ -169,11 +171,12 @@ $(BUILD)/final.def: $(LAYOUT_RESULTS)/5_route.odb $(BUILD)/final.stamp
 	QT_QPA_PLATFORM=offscreen $(FLOW) run OPENROAD_EXE=$$(command -v openroad) RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/final_picture.tcl) RUN_LOG_NAME_STEM=6_picture
 	@cat $(BUILD)/final/figures.txt
 
-# Views for the top: a Liberty model a corner and the abstract LEF, from the
-# functional constraints without their driving cell
+# Views for the top: a Liberty model a mode and corner, each from the mode's
+# constraints without their driving cell, and the abstract LEF
 VIEW_CORNERS := SS FF TT
 VIEWS_DIR := $(BUILD)/views
-VIEWS := $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib)
+VIEWS := $(VIEWS_DIR)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(LEVEL)_$(corner).lib \
+  $(VIEWS_DIR)/$(LEVEL)_shift_$(corner).lib)
 
 .PHONY: views
 views: $(VIEWS)
@@ -182,10 +185,22 @@ $(VIEWS_DIR)/$(LEVEL).sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 
+$(VIEWS_DIR)/$(LEVEL)_shift.sdc: $(SDC_SHIFT)
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $< > $@
+
+# $(call level_view,MODE,CORNER,SDC)
+level_view = $(FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/views.tcl) RUN_LOG_NAME_STEM=7_views_$(1)_$(2) \
+  CORNERS=$(2) TILE_VIEW_CORNER=$(2) TILE_VIEW_MODE=$(1) TILE_VIEW_SDC=$(abspath $(3)) \
+  TILE_VIEWS=$(abspath $(VIEWS_DIR))
+
+# The shift rule has the shorter stem, so make takes it for LEVEL_shift_*
+$(VIEWS_DIR)/$(LEVEL)_shift_%.lib: $(BUILD)/final.def $(VIEWS_DIR)/$(LEVEL)_shift.sdc $(LAYOUT_DIR)/views.tcl
+	$(call level_view,shift,$*,$(VIEWS_DIR)/$(LEVEL)_shift.sdc)
+	test -s $@
+
 $(VIEWS_DIR)/$(LEVEL)_%.lib: $(BUILD)/final.def $(VIEWS_DIR)/$(LEVEL).sdc $(LAYOUT_DIR)/views.tcl
-	$(FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/views.tcl) RUN_LOG_NAME_STEM=7_views_$* \
-	  CORNERS=$* TILE_VIEW_CORNER=$* TILE_VIEW_SDC=$(abspath $(VIEWS_DIR)/$(LEVEL).sdc) \
-	  TILE_VIEWS=$(abspath $(VIEWS_DIR))
+	$(call level_view,func,$*,$(VIEWS_DIR)/$(LEVEL).sdc)
 	test -s $@
 
 $(VIEWS_DIR)/$(LEVEL).lef: $(VIEWS_DIR)/$(LEVEL)_SS.lib
@@ -210,7 +225,7 @@ bump-sources: $(TOP_BUILD)/final.def
 
 # The project's own checks on the routed levels, and their bad cases
 ROUTED_CHECKS_OUT := build/scripts/routed
-ROUTED_CHECK_VARS := CHECKS_OUT=$(ROUTED_CHECKS_OUT) \
+ROUTED_CHECK_VARS := CHECKS_OUT=$(ROUTED_CHECKS_OUT) VT_JUDGE_RVT=yes \
   CHECK_NETLIST_dfe_lane=build/flow/dfe_lane/final.v CHECK_DEF_dfe_lane=build/flow/dfe_lane/final.def \
   CHECK_NETLIST_dfe_top=$(TOP_BUILD)/final.v CHECK_DEF_dfe_top=$(TOP_BUILD)/final.def
 
@@ -231,15 +246,65 @@ routed-checks:
 	$(MAKE) --no-print-directory check-layout-fails checks-fails flat-timing-fails || status=1; \
 	exit $$status
 
-# Every level from the sources to GDS, its sign-off, then the own checks.
+# Sign-off of the leakage-recovery ECO of each level, every check
+.PHONY: signoff-lane-eco signoff-top-eco
+signoff-lane-eco: eco-lane
+	$(SIGNOFF) run signoff/dfe_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-eco: eco-top
+	$(SIGNOFF) run signoff/dfe_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The own checks on the ECO layouts: flat timing, scan shift, four-state
+# reset and the Vt mix with the RVT floor
+ECO_CHECKS_OUT := build/scripts/eco
+ECO_CHECK_VARS := CHECKS_OUT=$(ECO_CHECKS_OUT) VT_JUDGE_RVT=yes \
+  CHECK_NETLIST_dfe_lane=build/eco/dfe_lane/final.v CHECK_DEF_dfe_lane=build/eco/dfe_lane/final.def \
+  CHECK_NETLIST_dfe_top=build/eco/dfe_top/final.v CHECK_DEF_dfe_top=build/eco/dfe_top/final.def
+
+.PHONY: eco-checks
+eco-checks:
+	@status=0; \
+	for level in dfe_lane dfe_top; do \
+	  for check in scan-sim xstate vt-mix; do \
+	    $(MAKE) --no-print-directory $$check LEVEL=$$level $(ECO_CHECK_VARS) || { status=1; echo "$$check $$level FAIL"; }; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(ECO_CHECKS_OUT) \
+	  FLAT_TILE_NETLIST=build/eco/dfe_lane/final.v FLAT_TILE_SPEF=build/eco/dfe_lane/final.spef \
+	  FLAT_TOP_NETLIST=build/eco/dfe_top/final.v FLAT_TOP_SPEF=build/eco/dfe_top/final.spef || status=1; \
+	exit $$status
+
+# Every level from the sources to GDS, its sign-off, the own checks, the
+# leakage-recovery ECO of both levels with theirs, and the hand-off views.
 # The tile's sign-off runs whole before the top is laid out on its views.
+# Whole sign-offs run one at a time. The tile's ECO runs beside the top's
+# sign-off, and the own checks of the closed levels beside the tile ECO's
+# sign-off and the top's ECO. A failed step is reported and the rest still
+# run; the target fails at the end.
+SIGNOFF_LOGS := build/logs
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory views LEVEL=dfe_lane
-	$(MAKE) --no-print-directory signoff-lane
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory routed-checks
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	step() { name=$$1; shift; echo "signoff: $$name"; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "signoff: $$name passed"; \
+	  else echo "signoff: $$name FAILED, see $(SIGNOFF_LOGS)/$$name.log"; tail -5 $(SIGNOFF_LOGS)/$$name.log; status=1; fi; }; \
+	step tile-layout $(MAKE) --no-print-directory views LEVEL=dfe_lane; \
+	step tile-signoff $(MAKE) --no-print-directory signoff-lane; \
+	step top-layout $(MAKE) --no-print-directory top-final top-views; \
+	( step tile-eco $(MAKE) --no-print-directory eco-lane; exit $$status ) & eco=$$!; \
+	step top-signoff $(MAKE) --no-print-directory signoff-top; \
+	wait $$eco || status=1; \
+	( step routed-checks $(MAKE) --no-print-directory routed-checks view-check view-check-fails; exit $$status ) & checks=$$!; \
+	step tile-eco-signoff $(MAKE) --no-print-directory signoff-lane-eco; \
+	step top-eco $(MAKE) --no-print-directory eco-top; \
+	wait $$checks || status=1; \
+	step top-eco-signoff $(MAKE) --no-print-directory signoff-top-eco; \
+	step eco-checks $(MAKE) --no-print-directory eco-checks; \
+	step handoff $(MAKE) --no-print-directory handoff; \
+	step spec-checks $(MAKE) --no-print-directory step-settle step-settle-fails ring-bench ring-bench-fails; \
+	if [ $$status = 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps FAILED"; fi; \
+	exit $$status
 
 # Equivalence of the placed netlist with the RTL
 .PHONY: equivalence

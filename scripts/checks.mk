@@ -173,6 +173,11 @@ vt-mix-fails:
 	@grep -E '^(failed|vt-mix dfe_lane (PASS|FAIL))' $(CHECKS_OUT)/cases/vt_mix.txt
 	@grep -q 'failed: dfe_lane: SLVT is' $(CHECKS_OUT)/cases/vt_mix.txt \
 	  || { echo "vt-mix failed, but not on the SLVT share"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) vt-mix LEVEL=dfe_lane CHECKS_OUT=$(CHECKS_OUT)/cases \
+	  CHECK_DEF=tests/cases/vt_mix_slvt.def VT_JUDGE_RVT=yes > $(CHECKS_OUT)/cases/vt_mix_rvt.txt 2>&1; then \
+	  cat $(CHECKS_OUT)/cases/vt_mix_rvt.txt; echo "vt-mix passed the RVT floor on a tile with two thirds SLVT"; exit 1; fi
+	@grep -q 'failed: dfe_lane: RVT is' $(CHECKS_OUT)/cases/vt_mix_rvt.txt \
+	  || { echo "vt-mix failed, but not on the RVT floor"; exit 1; }
 	@echo "vt-mix rejects the bad case, as it must"
 
 .PHONY: checks-fails

@@ -26,15 +26,16 @@ HANDOFF_LANE_ECO ?= build/eco/dfe_lane
 HANDOFF_TOP_ECO ?= build/eco/dfe_top
 HANDOFF_TOP_ECO_VIEWS ?= $(HANDOFF_TOP_ECO)/views
 HANDOFF_TOP_VIEW_SDC ?= constraints/dfe_top_func.sdc
+HANDOFF_TOP_SHIFT_VIEW_SDC ?= constraints/dfe_top_shift.sdc
 
 # Designs, corners and modes
 # A mode's Liberty views are named LEVEL_MODE_CORNER.lib, except the
-# functional ones (LEVEL_CORNER.lib). The tile's shift views are handed off
-# with HANDOFF_LANE_MODES="func shift".
+# functional ones (LEVEL_CORNER.lib). Both levels hand off both modes, whose
+# views differ at the ring and reset pins.
 HANDOFF_DESIGNS ?= closed eco
 HANDOFF_CORNERS ?= SS TT FF
-HANDOFF_LANE_MODES ?= func
-HANDOFF_TOP_MODES ?= func
+HANDOFF_LANE_MODES ?= func shift
+HANDOFF_TOP_MODES ?= func shift
 HANDOFF_SDC_MODES ?= func shift
 
 handoff_source_dfe_lane_closed = $(HANDOFF_LANE_CLOSED)
@@ -167,12 +168,14 @@ $(foreach level,dfe_lane dfe_top,$(foreach design,$(HANDOFF_DESIGNS),$(eval $(ca
 # The ECO top's views
 # Written from the ECO top's DEF and SPEF on the ECO tile's views, one corner
 # a session, as the closed top's are from the flow's database.
-handoff_eco_top_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_ECO_VIEWS)/dfe_top_$(corner).lib)
+handoff_eco_top_libs = $(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_TOP_ECO_VIEWS)/$(call handoff_lib,dfe_top,$(mode),$(corner))))
 HANDOFF_ECO_TOP_VIEWS = $(handoff_eco_top_libs) $(HANDOFF_TOP_ECO_VIEWS)/dfe_top.lef
 HANDOFF_ECO_VIEW_INPUTS = $(HANDOFF_TOP_ECO)/final.def $(HANDOFF_TOP_ECO)/final.spef \
   $(call handoff_lefs,dfe_top,eco) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_ECO)/views/dfe_lane_$(corner).lib) \
-  $(HANDOFF_SRAM_LIB) $(HANDOFF_TOP_VIEW_SDC)
+  $(foreach mode,$(HANDOFF_TOP_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_LANE_ECO)/views/$(call handoff_lib,dfe_lane,$(mode),$(corner)))) \
+  $(HANDOFF_SRAM_LIB) $(HANDOFF_TOP_VIEW_SDC) $(HANDOFF_TOP_SHIFT_VIEW_SDC)
 
 .PHONY: handoff-eco-top-views handoff-eco-top-at-hand
 handoff-eco-top-views: $(HANDOFF_ECO_TOP_VIEWS)
@@ -197,6 +200,23 @@ $(HANDOFF_TOP_ECO_VIEWS)/dfe_top_%.lib: $(HANDOFF_WORK)/eco_top_views_inputs.txt
 	  HANDOFF_LIBS="$(call top_corner_libs,$*) $(HANDOFF_LANE_ECO)/views/dfe_lane_$*.lib $(HANDOFF_SRAM_LIB)" \
 	  HANDOFF_DEF=$(HANDOFF_TOP_ECO)/final.def HANDOFF_SPEF=$(HANDOFF_TOP_ECO)/final.spef \
 	  HANDOFF_SDC=$(@D)/dfe_top.sdc)
+	test -s $@
+	$(call handoff_record,$@)
+
+# The shift mode's, on the ECO tile's shift views
+$(HANDOFF_TOP_ECO_VIEWS)/dfe_top_shift.sdc: $(HANDOFF_WORK)/eco_top_views_inputs.txt
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell/d' $(HANDOFF_TOP_SHIFT_VIEW_SDC) > $@
+
+$(HANDOFF_TOP_ECO_VIEWS)/dfe_top_shift_%.lib: $(HANDOFF_WORK)/eco_top_views_inputs.txt \
+  $(HANDOFF_TOP_ECO_VIEWS)/dfe_top_shift.sdc scripts/handoff_views.tcl
+	@test -n "$(call top_corner_libs,$*)" || { echo "handoff: no cell libraries for $* (tools/top.mk)"; exit 1; }
+	$(call handoff_layout_tool,scripts/handoff_views.tcl,$(HANDOFF_WORK)/logs/dfe_top_eco_shift_views_$*.log,\
+	  HANDOFF_CORNER=$* HANDOFF_DESIGN=dfe_top HANDOFF_VIEWS=$(@D) HANDOFF_VIEW_NAME=dfe_top_shift_$* \
+	  HANDOFF_LEFS="$(call handoff_lefs,dfe_top,eco)" \
+	  HANDOFF_LIBS="$(call top_corner_libs,$*) $(HANDOFF_LANE_ECO)/views/dfe_lane_shift_$*.lib $(HANDOFF_SRAM_LIB)" \
+	  HANDOFF_DEF=$(HANDOFF_TOP_ECO)/final.def HANDOFF_SPEF=$(HANDOFF_TOP_ECO)/final.spef \
+	  HANDOFF_SDC=$(@D)/dfe_top_shift.sdc)
 	test -s $@
 	$(call handoff_record,$@)
 

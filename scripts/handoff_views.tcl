@@ -20,8 +20,9 @@ read_spef $::env(HANDOFF_SPEF)
 set_propagated_clock [all_clocks]
 
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
+set name [expr {[info exists ::env(HANDOFF_VIEW_NAME)] ? $::env(HANDOFF_VIEW_NAME) : "${design}_$corner"}]
+write_timing_model -library_name $name $out/$name.lib
 
-if {$corner eq "SS"} {
+if {$name eq "${design}_SS"} {
     write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
