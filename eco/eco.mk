@@ -10,7 +10,11 @@ ECO_ROOT ?= build/eco
 ECO_LANE := $(ECO_ROOT)/dfe_lane
 ECO_TOP := $(ECO_ROOT)/dfe_top
 ECO_PDK := $(FLOW_HOME)/platforms/asap7
-ECO_OPENROAD ?= openroad
+# The swaps are timed by the layout tool, whose timer writes the views too.
+# OpenROAD's timer read the ECO's paths through some RVT cells up to 14 ps
+# faster, and the tile's view then asked for 946.1 ps against the 941 ps
+# clock (eco-lane-3).
+ECO_TIMER ?= $(PNR_EXE)
 ECO_KLAYOUT ?= klayout
 ECO_STA ?= sta
 ECO_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -60,7 +64,7 @@ eco_session = ECO_LEVEL=$(1) ECO_MODE=$(9) ECO_SWAPS=$(10) ECO_CHECK=$(11) ECO_O
   ECO_LEFS="$(4)" ECO_LIBS_SS="$(5)" ECO_LIBS_FF="$(6)" \
   ECO_SPEF_SS=$(abspath $(7)/SS.spef) ECO_SPEF_FF=$(abspath $(7)/FF.spef) ECO_SDC=$(abspath $(8)_$(9).sdc) \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-  $(ECO_PIN) $(ECO_OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/vt_recovery.tcl \
+  $(ECO_PIN) $(ECO_TIMER) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/vt_recovery.tcl \
   > $(2)/$(9)$(11).log 2>&1 || { tail -20 $(2)/$(9)$(11).log; exit 1; }
 
 define eco_run
@@ -116,7 +120,7 @@ ECO_LANE_INPUTS = $(ECO_LANE_CLOSED)/final.def $(ECO_LANE_CLOSED)/final.spef $(E
   constraints/dfe_lane_func.sdc constraints/dfe_lane_shift.sdc eco/vt_recovery.tcl
 ECO_LANE_LEAKAGE := $(foreach state,closed eco,$(foreach corner,TT SS,$(ECO_LANE)/leakage_$(state)_$(corner).txt))
 
-eco-lane: $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS)/dfe_lane.lef \
+eco-lane: $(ECO_LANE)/period.txt $(ECO_LANE)/final.gds $(ECO_LANE_VIEWS)/dfe_lane.lef \
   $(foreach corner,SS TT FF,$(ECO_LANE_VIEWS)/dfe_lane_$(corner).lib $(ECO_LANE_VIEWS)/dfe_lane_shift_$(corner).lib) \
   $(ECO_LANE_LEAKAGE)
 
@@ -149,6 +153,20 @@ $(ECO_LANE_VIEWS)/dfe_lane_%.lib: $(ECO_LANE)/final.def $(ECO_LANE_VIEWS)/dfe_la
 	  $(ECO_VIEWS_EXE) -no_init -threads 1 -exit eco/views.tcl > $(ECO_LANE_VIEWS)/$*.log 2>&1 \
 	  || { tail -20 $(ECO_LANE_VIEWS)/$*.log; exit 1; }
 	test -s $@
+
+# The tile's SS view gives the top a minimum period for dclk, which must
+# stay within the clock: the first ECO's view asked for 952.1 ps against
+# 941 ps (eco-top-1), though every path of the tile kept its floor.
+ECO_PERIOD_PS ?= 941
+$(ECO_LANE)/period.txt: $(ECO_LANE_VIEWS)/dfe_lane_SS.lib
+	@awk '/related_pin : "dclk"/ { pin = 1 } pin && /timing_type : minimum_period/ { found = 1 } \
+	  found && /values/ { gsub(/[^0-9.]/, "", $$0); print "dclk_min_period_ps", $$0; exit } \
+	  /^ *}/ && !found { pin = 0 }' $< > $@.new
+	@test -s $@.new || { echo "eco: no minimum period for dclk in $<"; rm -f $@.new; exit 1; }
+	@cat $@.new
+	@awk -v limit=$(ECO_PERIOD_PS) '{ if ($$2 > limit) { print "eco: the view asks for", $$2, "ps, over", limit, "ps"; exit 1 } }' $@.new \
+	  || { rm -f $@.new; exit 1; }
+	@mv $@.new $@
 
 # The shift mode's views, as the closed tile's, for the top's shift timing
 # in the hand-off

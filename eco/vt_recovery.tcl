@@ -42,11 +42,10 @@ read_sdc -mode $mode $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # Slack without the common-path credit
-# The tile's timing view gives the top a minimum period for dclk, which its
-# writer takes from the register paths without that credit. Swaps that
-# kept 15 ps with the credit left paths that lose up to 26 ps without it,
-# and the view asked for 952.1 ps against the 941 ps clock (eco-top-1). The
-# floors below hold the slack as the view counts it.
+# The floors hold the slack without that credit, the stricter reading. The
+# tile's view gives the top a minimum period for dclk, which must stay
+# within the clock: 938.6 ps so (eco-lane-4), 952.1 ps where the ECO kept
+# 15 ps with the credit (eco-lane-2).
 set sta_crpr_enabled 0
 set scenes [list ${mode}_ss ${mode}_ff]
 
