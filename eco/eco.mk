@@ -36,6 +36,10 @@ ECO_TOP_PARASITICS ?= build/signoff/dfe_top/parasitics
 ECO_SETUP_MARGIN_PS ?= 15
 ECO_HOLD_MARGIN_PS ?= 10
 
+# Pins whose fan-in keeps its flavour, by level (see eco/vt_recovery.tcl)
+ECO_KEEP_FANIN_dfe_lane :=
+ECO_KEEP_FANIN_dfe_top := u_lane*/drst_n u_lane*/rrst_n
+
 # Libraries and abstracts
 ECO_LEFS := $(ECO_PDK)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(ECO_PDK)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -64,6 +68,7 @@ eco_session = ECO_LEVEL=$(1) ECO_MODE=$(9) ECO_SWAPS=$(10) ECO_CHECK=$(11) ECO_O
   ECO_LEFS="$(4)" ECO_LIBS_SS="$(5)" ECO_LIBS_FF="$(6)" \
   ECO_SPEF_SS=$(abspath $(7)/SS.spef) ECO_SPEF_FF=$(abspath $(7)/FF.spef) ECO_SDC=$(abspath $(8)_$(9).sdc) \
   ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+  ECO_KEEP_FANIN="$(ECO_KEEP_FANIN_$(1))" \
   $(ECO_PIN) $(ECO_TIMER) -no_init -no_splash -threads $(ECO_THREADS) -exit eco/vt_recovery.tcl \
   > $(2)/$(9)$(11).log 2>&1 || { tail -20 $(2)/$(9)$(11).log; exit 1; }
 
@@ -207,7 +212,7 @@ ECO_TOP_LEAKAGE := $(foreach state,closed eco,$(foreach corner,TT SS,$(ECO_TOP)/
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP_LEAKAGE)
 
 $(ECO_TOP)/eco.stamp: eco-lane FORCE
-	$(call eco_stamp,$(ECO_TOP_INPUTS),dfe_top $(ECO_TOP_CLOSED) $(ECO_TOP_PARASITICS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS))
+	$(call eco_stamp,$(ECO_TOP_INPUTS),dfe_top $(ECO_TOP_CLOSED) $(ECO_TOP_PARASITICS) $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_KEEP_FANIN_dfe_top))
 
 $(ECO_TOP)/final.def: $(ECO_TOP)/eco.stamp
 	@rm -f $@

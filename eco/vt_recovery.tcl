@@ -160,6 +160,24 @@ foreach inst [$block getInsts] {
 }
 note "clock nets [dict size $clock_nets], cells kept on them $on_clock, candidates [llength $candidates]"
 
+# Raw resets into the tiles
+# A tile's view times its reset pins as data against its clock, with the
+# tile's own insertion, since the view cannot carry the constraints'
+# -ignore_clock_latency. Through the views these paths showed 250 to 510 ps
+# more slack than flat timing, and the top's ECO slowed the drst_n buffers
+# to u_lane7 from +158.9 to -48.9 ps in flat timing (eco-top-4). So every
+# cell ahead of these pins keeps its flavour.
+set keep_patterns [expr {[info exists ::env(ECO_KEEP_FANIN)] ? $::env(ECO_KEEP_FANIN) : ""}]
+if {[llength $keep_patterns]} {
+    set keep_pins [get_pins -quiet $keep_patterns]
+    if {![llength $keep_pins]} { error "ECO_KEEP_FANIN matches no pin: $keep_patterns" }
+    set keep [dict create]
+    foreach cell [get_fanin -to $keep_pins -only_cells -flat] { dict set keep [get_full_name $cell] 1 }
+    set before [llength $candidates]
+    set candidates [lmap name $candidates { if {[dict exists $keep $name]} continue; set name }]
+    note "cells ahead of [llength $keep_pins] pins ($keep_patterns): [dict size $keep], taken from the candidates [expr {$before - [llength $candidates]}], candidates [llength $candidates]"
+}
+
 # Worst setup slack through a cell, at its outputs
 proc cell_slack {name} {
     set slack 1e30
