@@ -15,19 +15,51 @@ dfe_lane,setup_slack_ns,0.024475
 dfe_lane,synth_cells,23360
 dfe_lane,timed_endpoints,18924
 dfe_lane,wire_length_um,142222
+dfe_lane_eco,bench_cycles,28855
+dfe_lane_eco,bench_latency_cycles,5
+dfe_lane_eco,bench_symbols_per_cycle,25
+dfe_lane_eco,cell_area_um2,3751.67
+dfe_lane_eco,core_area_um2,6747.19
+dfe_lane_eco,die_area_um2,7116.59
+dfe_lane_eco,excepted_endpoints,2116
+dfe_lane_eco,exceptions,8
+dfe_lane_eco,hold_slack_ns,0.015584
+dfe_lane_eco,max_delays_ns,0.941
+dfe_lane_eco,period_ns,0.941
+dfe_lane_eco,power_mw,15.0784
+dfe_lane_eco,setup_slack_ns,0.019706
+dfe_lane_eco,synth_cells,23360
+dfe_lane_eco,timed_endpoints,18924
+dfe_lane_eco,wire_length_um,142222
 dfe_top,bench_cycles,4562
 dfe_top,bench_latency_cycles,7
 dfe_top,bench_symbols_per_cycle,200
-dfe_top,cell_area_um2,4031.91
+dfe_top,cell_area_um2,3797.9
 dfe_top,core_area_um2,148268
 dfe_top,die_area_um2,152057
 dfe_top,excepted_endpoints,2158
 dfe_top,exceptions,9
-dfe_top,hold_slack_ns,0.014362
+dfe_top,hold_slack_ns,0.004956
 dfe_top,max_delays_ns,0.941
 dfe_top,period_ns,0.941
-dfe_top,power_mw,162.887
-dfe_top,setup_slack_ns,0.046726
+dfe_top,power_mw,162.038
+dfe_top,setup_slack_ns,0.138868
 dfe_top,synth_cells,11877
 dfe_top,timed_endpoints,24964
-dfe_top,wire_length_um,634717
+dfe_top,wire_length_um,615188
+dfe_top_eco,bench_cycles,4562
+dfe_top_eco,bench_latency_cycles,7
+dfe_top_eco,bench_symbols_per_cycle,200
+dfe_top_eco,cell_area_um2,3797.9
+dfe_top_eco,core_area_um2,148268
+dfe_top_eco,die_area_um2,152057
+dfe_top_eco,excepted_endpoints,2158
+dfe_top_eco,exceptions,9
+dfe_top_eco,hold_slack_ns,0.004956
+dfe_top_eco,max_delays_ns,0.941
+dfe_top_eco,period_ns,0.941
+dfe_top_eco,power_mw,161.379
+dfe_top_eco,setup_slack_ns,0.05493
+dfe_top_eco,synth_cells,11877
+dfe_top_eco,timed_endpoints,24964
+dfe_top_eco,wire_length_um,615188
