@@ -185,9 +185,15 @@ differently from the plan, the fix says how and why.
        would add about 70 ps in the tile and break the 595 ps cap.
      - minor
      - The clock network keeps its Vt in the ECO.
-     - Flat timing script (``make flat-timing``) with the dclk insertion and
-       skew, and the Vt-mix script (``make vt-mix``). No leakage-recovery ECO
-       has been run yet, so the before-and-after comparison is still open.
+     - Leakage-recovery ECO (``make eco-lane``, ``eco-top``, run record
+       Leakage-recovery ECO on the tile and the top): no cell on a clock net
+       is swapped, and the ECO's sign-off holds the clock tree to the closed
+       layout (``[frozen]`` ``clock_tree``). Flat timing of the ECO layouts
+       (``make eco-checks``) gives dclk insertion of 498.4 to 560.0 ps at SS
+       and a skew of 61.5 ps, the same as the closed layouts (run record
+       Clean sign-off of both levels). RVT rises from 72.0% to 78.3% of the tile's
+       cells and leakage at TT falls from 26.6 to 21.1 uW a tile, an
+       estimate.
    * - P1. The FEC output budget cannot be met if port delays count from the
        clock port.
      - With about 500 ps of insertion, our output register launches about

@@ -5,9 +5,10 @@ Chip integration receives Larimar-DFE as one hardened block, ``dfe_top``,
 645.840 by 235.440 um. It contains eight placements of the lane tile
 ``dfe_lane`` (67.068 by 106.110 um, all in orientation R0) and four
 ``fakeram_256x128`` SRAMs, and runs on one supply at 1.0625 GHz (941 ps).
-Both levels are signed off, the tile in run lane-route-4 and the top in run
-top-route-10 on that tile. Every figure below comes from those two whole
-sign-off runs unless it names another run. The ports, registers and resets
+Both levels and their leakage-recovery ECOs are signed off in one clean
+``make signoff`` at commit c55ced4 (run record Clean sign-off of both
+levels), whose layouts are runs lane-route-6 and top-route-18. Every figure
+below comes from that run unless it names another run. The ports, registers and resets
 are specified in the Larimar-DFE interface, and the floorplan, clocks and
 budgets in the Larimar-DFE specification.
 
@@ -36,16 +37,15 @@ neighbours' clock latency). The arrivals of the signed-off top are:
 ======= ============= ============= ====================
 Corner  dclk, func    rclk, func    dclk, shift
 ======= ============= ============= ====================
-SS      550 ps        344 ps        537 ps
-TT      416 ps        279 ps        407 ps
-FF      341 ps        245 ps        335 ps
+SS      563 ps        436 ps        557 ps
+TT      435 ps        352 ps        432 ps
+FF      363 ps        308 ps        361 ps
 ======= ============= ============= ====================
 
-These are sign-off's mean register arrivals in top-route-10. The top's
+These are sign-off's mean register arrivals in top-route-17. The top's
 registers on port paths lie within 26 ps of the dclk mean at every corner.
 Flat timing of the same layout puts all 27,279 dclk clock pins, tiles
-included, between 483.6 and 554.2 ps at SS, a skew of 70.6 ps (run record
-Flat timing and the own checks on the routed levels).
+included, between 498.4 and 560.0 ps at SS, a skew of 61.5 ps.
 
 dclk should come from the lane clock generator beside the southwest corner,
 so that its route to the port is short. rclk may stop during the self-test.
@@ -84,26 +84,26 @@ and the signature register take 40% of the 10 ns test period on each side.
 
 Put against the arrivals above, the functional budgets give the following
 windows, in ps after the dclk or rclk edge at our port. For example, at SS the
-front end's register is clocked at 550 ps, so ``fe_*`` must be settled at our
-pins by 550 + 330 = 880 ps and must not change before 550 ps. A hold budget
+front end's register is clocked at 563 ps, so ``fe_*`` must be settled at our
+pins by 563 + 330 = 893 ps and must not change before 563 ps. A hold budget
 of 0 leaves the neighbour's own clock-to-output as its hold margin.
 
 ======= ===================== ====================== ======================= ========================
 Corner  ``fe_*`` settled by   ``fec_*`` settled by   ``ring_in_*`` settled   ``ring_out_*`` settled
                                                      by                      by
 ======= ===================== ====================== ======================= ========================
-SS      880                   1,021                  3,944                   4,744
-TT      746                   887                    3,879                   4,679
-FF      671                   812                    3,845                   4,645
+SS      893                   1,034                  4,036                   4,836
+TT      765                   906                    3,952                   4,752
+FF      693                   834                    3,908                   4,708
 ======= ===================== ====================== ======================= ========================
 
 An output is settled by the arrival plus the period less its budget, so
-``fec_*`` at SS is settled by 550 + 941 - 470 = 1,021 ps. An output changes
+``fec_*`` at SS is settled by 563 + 941 - 470 = 1,034 ps. An output changes
 only after the arrival of the edge that launches it.
 
 The tile's own views are handed over too, for flat timing of the top. Its
 budgets count in the same way from the tile's mean register arrival, which
-the top's tree places at the top's. In lane-route-4 that arrival is 239 ps
+the top's tree places at the top's. In lane-route-5 that arrival is 239 ps
 (SS), 177 ps (TT) and 141 ps (FF) for dclk, and 119, 85 and 65 ps for rclk,
 from the tile's pins.
 
@@ -141,15 +141,15 @@ M6 pins). The drops of the levels add.
 ======= ================ ================ ================ ======================
 Rail    Tile (1%)        Top (2%)         Sum (3%)         Runs
 ======= ================ ================ ================ ======================
-VDD     0.33%, 2.3 mV    1.60%, 11.2 mV   1.93%            lane-route-4,
-                                                           top-route-10
-VSS     0.36%, 2.5 mV    1.87%, 13.1 mV   2.23%            lane-route-4,
-                                                           top-route-10
+VDD     0.33%, 2.3 mV    1.47%, 10.3 mV   1.80%            lane-route-5,
+                                                           top-route-17
+VSS     0.36%, 2.5 mV    1.89%, 13.3 mV   2.26%            lane-route-5,
+                                                           top-route-17
 ======= ================ ================ ================ ======================
 
 Drop in the chip's own grid and package comes on top of these. The power at
-TT on the sign-off workload is 162.9 mW, 145.2 mW of it in the tiles and
-SRAMs (top-route-10). The SRAMs are counted at 3 mW each, an estimate.
+TT on the sign-off workload is 162.04 mW, 145.2 mW of it in the tiles and
+SRAMs (top-route-17). The SRAMs are counted at 3 mW each, an estimate.
 
 Resets
 ------
@@ -241,6 +241,8 @@ File                            Contents
                                 or M9 (top)
 ``lib/LEVEL_CORNER.lib``        the functional timing model at SS, TT and FF, each written in a
                                 session of its own without a driving cell on the ports
+``lib/LEVEL_shift_CORNER.lib``  the same for the scan shift mode, the top's written over the
+                                tile's shift models
 ``verilog/LEVEL.v``             the routed netlist with its scan chains
 ``verilog/LEVEL_pg.v``          the same netlist with VDD and VSS on every cell and macro
 ``spef/LEVEL_CORNER.spef``      the parasitics at SS, TT and FF
@@ -267,48 +269,68 @@ latency, with the same numbers.
 The variables name the inputs, so a hand-off can be built from other folders
 (``HANDOFF_LANE_CLOSED``, ``HANDOFF_TOP_CLOSED``, ``HANDOFF_LANE_ECO``,
 ``HANDOFF_TOP_ECO``, and ``HANDOFF_OUT`` for the result). ``HANDOFF_DESIGNS``
-picks ``closed``, ``eco`` or both, and ``HANDOFF_LANE_MODES="func shift"``
-adds the tile's shift-mode timing models (``LEVEL_shift_CORNER.lib``) once
-they exist. ``make handoff-fails`` shows that a hand-off without a tile's
-layout stops.
+picks ``closed``, ``eco`` or both, and ``HANDOFF_LANE_MODES`` and
+``HANDOFF_TOP_MODES`` the modes of the timing models (both by default).
+``make handoff-fails`` shows that a hand-off without a tile's layout stops.
+
+The timing models were compared with flat timing of the routed hierarchy at
+every port, at SS and FF in both modes (``make view-check``, run record
+Timing views against flat timing). Away from the raw resets they lie within
+6 ps on the optimistic side and 20 ps on the pessimistic side of flat timing.
+The functional models time ``drst_n`` and ``rrst_n`` as setup arcs against
+dclk and rclk, and these arcs hold the level's own clock insertion. Our
+constraints bound each raw reset to its synchronizers with ``set_max_delay
+941 -ignore_clock_latency``, which a Liberty model cannot carry, so the
+resets look better through the models than they are, by about the
+insertion: on top-route-17 at SS the top's ``drst_n`` has 669.5 ps of slack
+through the model and 159.0 ps in flat timing (``rrst_n``: 595.7 and
+216.9 ps). Take the reset timing from flat timing (``make flat-timing``),
+never from the models. The shift models time the resets as plain inputs, as
+the shift constraints do, and match flat timing within 1.3 ps. The top's own
+sign-off times the tiles in shift mode through their functional model,
+since ``signoff`` takes one Liberty model a corner for all modes; flat
+timing of the shift mode covers those paths.
 
 Leakage-recovery ECO
 --------------------
 
-Once the closed design signs off, a leakage-recovery ECO swaps cells that have
-slack to RVT in place, until RVT is 30% or more of the cells in the tile and
-in the top, with every timing target still met. The clock network keeps its
-LVT cells. The ECO has its own sign-off configurations, ``dfe_lane_eco`` and
-``dfe_top_eco``, with the same limits.
+The leakage-recovery ECO moves cells with slack up one flavour (SLVT to LVT,
+LVT to RVT) in place, on the routed tile and then on the routed top over the
+tile's ECO views, with every timing target still met. The clock network keeps
+its cells, and so do the top's buffers ahead of the tiles' raw reset pins,
+whose timing only flat timing sees whole. RVT was already 72.0% of the
+tile's cells and 96.2% of the top's, over the specification's floor of 30%;
+after the ECO it is 78.3% and 98.4%,
+and the block's leakage at TT falls from 745.9 to 698.2 uW, 515.6 uW of it
+the SRAMs' estimate (run record Leakage-recovery ECO on the tile and the
+top). The ECO has its own sign-off configurations, ``dfe_lane_eco`` and
+``dfe_top_eco``, with the same limits, a ``[frozen]`` table against the
+closed layout and lower leakage as a goal.
 
-For the chip, the ECO changes no outline, pin or LEF, and replaces the GDS,
-the netlists, the Liberty views and the SPEF. Its files keep the closed
-design's names under ``build/eco``. The top's ECO timing models and abstract
-are written by ``make handoff-eco-top-views`` from the ECO top's DEF and SPEF
-and the ECO tile's views, one corner a session, in the same way as the closed
-top's. ``make handoff`` runs it when any of them is missing.
+For the chip, the ECO changes no outline, pin, placement, wire or LEF, and
+replaces the GDS, the netlists and the Liberty models. The SPEF is the
+closed design's, since no wire moves. Its files keep the closed design's
+names under ``build/eco``. The top's ECO timing models and abstract are
+written by ``make handoff-eco-top-views`` from the ECO top's DEF and SPEF
+and the ECO tile's models, one corner a session, in the same way as the
+closed top's. ``make handoff`` runs it when any of them is missing.
 
 Open items
 ----------
 
-- The ECO has not run yet, so its part of the hand-off has not been built. Only
-  the method was tried. With the ECO inputs pointed at the closed layouts,
-  ``make handoff`` wrote all 48 files, and the top's timing models written
-  from the DEF were identical to those of the closed top, byte for byte at
-  SS, TT and FF. Its LEF held the same lines in another order.
-- The hand-off has been built only from a copy of the layouts of
-  lane-route-4 and top-route-10. It must be built again from the build
-  folders, and its manifest checked against those runs, before it is
-  released.
-- The mean register arrivals of the ECO must be read from its sign-off before
-  they replace the table above. We expect no change, since the clock network
-  keeps its cells.
-- The tile's shift-mode timing models do not exist yet, and the top's models
-  cover the functional mode only.
+- ``signoff run --release`` has not been run on the four configurations.
+  The release run compares every figure with ``runs/signoff.csv`` and
+  refuses to write it in the same run, so it must follow the recorded clean
+  run.
+- Each level's constraints give its raw resets the whole 941 ps from its
+  own pins, so neither level's sign-off bounds the path from ``drst_n`` at
+  the block's port to a tile's synchronizer. Flat timing does: +158.9 ps
+  at SS on the closed design, +149.1 ps on the ECO.
+- Hold margins are small at the top: +5.0 ps in sign-off (a scan hop in
+  shift mode at FF) and +3.0 ps in flat timing (``ring_in_valid`` at FF).
 - The SRAMs have a typical timing view only, so every figure that rests on
   them is an estimate, and they carry a 10% derate.
-- The top's own timing models have not been compared with flat timing.
 - The bump map is an estimate until the chip's is known.
-- The chain list is not yet part of the hand-off. It stays with the layout
-  of each level.
+- The chain list is not part of the hand-off. It stays with the layout of
+  each level.
 - The constraints need the sign-off installation's ``sdc.tcl``.

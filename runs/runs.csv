@@ -46,3 +46,18 @@ top-route-14,2026-12-22,babe2da,dfe_top,GDS and partial sign-off (slack electric
 top-route-15,2026-12-22,babe2da+,dfe_top,GDS (feeder tap at the registers' mean; dropped),114.7,0.0,15.0,,,3980.2,,
 top-route-15e,2026-12-22,babe2da+,dfe_top,GDS (feeder tap 20 ps early; dropped),112.5,0.0,16.7,,,3951.3,4.61,30632
 top-route-16,2026-12-22,babe2da,dfe_top,GDS (the flow of top-route-14 again; same DEF),139.7,0.0,16.5,,,3797.4,4.43,28027
+eco-lane-1,,c7fb972+,dfe_lane,ECO and whole sign-off (slack failed at SS through an FAx1; adders swapped),-12.6,,,,,3751.7,56.10,27761
+eco-lane-2,,c7fb972+,dfe_lane,ECO with adders and XOR cells kept (frozen lvs electrical slack power PASS),,,,,,3751.7,56.10,27761
+eco-top-1,,c7fb972+,dfe_top,ECO on eco-lane-2's views (slack failed: tile view minimum period 952.1 ps),,,,,,,,
+eco-lane-3,,c922833+,dfe_lane,ECO with floors without CRPR (tile view minimum period 946.1 ps),,,,,,3751.7,56.10,27761
+eco-lane-4,,c922833+,dfe_lane,ECO timed by the layout tool (tile view minimum period 938.6 ps),,,,,,3751.7,56.10,27761
+eco-top-3,,c922833+,dfe_top,ECO on eco-lane-4's views (frozen slack electrical PASS),,,,,,3797.9,44.93,28039
+lane-route-5,2026-12-23,94ce5fe,dfe_lane,GDS and whole sign-off in the clean make signoff (SIGNOFF PASS; same DEF as lane-route-4),24.5,0.0,15.6,,0,3751.7,56.10,27761
+top-route-17,2026-12-23,94ce5fe,dfe_top,GDS and whole sign-off in the clean make signoff (SIGNOFF PASS; same DEF as top-route-14),138.9,0.0,5.0,,0,3797.9,44.93,28039
+eco-lane-5,2026-12-23,94ce5fe,dfe_lane,ECO and whole sign-off in the clean make signoff (SIGNOFF PASS),19.7,0.0,15.6,,0,3751.7,56.10,27761
+eco-top-4,2026-12-23,94ce5fe,dfe_top,ECO and whole sign-off (SIGNOFF PASS); flat timing of the ECO failed at -48.9 ps on drst_n to u_lane7,54.9,0.0,5.0,,0,3797.9,44.93,28039
+top-route-10r,2026-12-23,b24639e,dfe_top,GDS and partial sign-off power clocks slack placement (top-route-10 rebuilt for the hold padding table; same cells and slack),46.7,0.0,14.4,,,4031.9,,31124
+lane-route-6,2026-12-23,c55ced4,dfe_lane,GDS and whole sign-off in the clean make signoff (SIGNOFF PASS; same DEF as lane-route-4),24.5,0.0,15.6,,0,3751.7,56.10,27761
+top-route-18,2026-12-23,c55ced4,dfe_top,GDS and whole sign-off in the clean make signoff (SIGNOFF PASS; same DEF as top-route-14),138.9,0.0,5.0,,0,3797.9,44.93,28039
+eco-lane-6,2026-12-23,c55ced4,dfe_lane,ECO and whole sign-off in the clean make signoff (SIGNOFF PASS; frozen 0 changes),19.7,0.0,15.6,,0,3751.7,56.10,27761
+eco-top-5,2026-12-23,c55ced4,dfe_top,ECO and whole sign-off in the clean make signoff (SIGNOFF PASS; frozen 0 changes; cells ahead of the tiles' reset pins kept),54.9,0.0,5.0,,0,3797.9,44.93,28039

@@ -1,6 +1,10 @@
 Lane tile sign-off
 ==================
 
+The latest whole run of this level, in the clean ``make signoff`` of both
+levels, is in the run record Clean sign-off of both levels. This record
+keeps the runs that led to it.
+
 Scan outputs gated with scan_en (lane-route-4)
 ----------------------------------------------
 

@@ -1,6 +1,10 @@
 Top sign-off
 ============
 
+The latest whole run of this level, in the clean ``make signoff`` of both
+levels, is in the run record Clean sign-off of both levels. This record
+keeps the runs that led to it.
+
 The routed top of run top-route-10 (commit b24639e, on the tile of
 lane-route-4) passed every check of a whole sign-off run, 29 in all, with
 ``make signoff-top SIGNOFF_FLAGS=--record``. Four were not applicable: no

@@ -1,0 +1,117 @@
+Larimar-DFE release notes
+=========================
+
+Release 1.0
+-----------
+
+Release 1.0 is not marked yet. Every step of the clean ``make signoff`` at
+commit c55ced4 passed, with SIGNOFF PASS on all four configurations. The
+release runs, ``signoff run --release`` on each configuration, follow that
+run on its build, and release 1.0 is marked only once all four pass.
+
+Release 1.0 is the eight-lane floating-tap PAM4 decision-feedback equalizer,
+hardened on ASAP7 at 1.0625 GHz as the block ``dfe_top`` (645.840 x 235.440
+um) with eight placements of the lane tile ``dfe_lane`` (67.068 x 106.110 um)
+and four 256x128 SRAMs. It holds:
+
+- The RTL with ``NUM_TAPS`` = 1 (one floating tap a lane), frozen as recorded
+  in the run record RTL freeze, with its reference models and testbenches.
+- The closed design of both levels: the flow from the RTL to GDS, with the
+  constraints of modes ``func`` and ``shift``, scan stitching in 12 chains a
+  tile and 104 at the top, the power grid and the top's clock tree.
+- The leakage-recovery ECO of both levels, a Vt swap on the closed routed
+  databases (``make eco-lane``, ``make eco-top``).
+- The hand-off views of both designs (``make handoff``): merged GDS, LEF,
+  Liberty at SS, TT and FF for both modes, netlists with and without supply
+  pins, SPEF and SDC, with a manifest. The integration note is
+  doc/integration.rst.
+- Four sign-off configurations, ``dfe_lane``, ``dfe_top``, ``dfe_lane_eco``
+  and ``dfe_top_eco``, and the project's own checks (flat timing, dclk
+  insertion and skew, scan shift, four-state reset, Vt mix, layout check,
+  timing views against flat timing).
+
+Everything is rebuilt by ``make signoff`` from a clean checkout. The figures
+of the release come from that run at commit c55ced4 (run record Clean
+sign-off of both levels).
+
+Known weaknesses
+----------------
+
+- The reset value of STEP (0xA888) lets no floating tap settle on any line
+  that we measured. Software must write STEP before it relies on the
+  floating taps, for example 0x9576 on a line like the top testbench's
+  (Larimar-DFE specification, section Adaptation). The largest amplitude
+  step that settled on every such line was 6, or 5 with the reset value's
+  other steps (run record Amplitude step of the floating taps). A new reset
+  value is a functional change for a later release.
+- Three drawn mutants survive, and each stays listed. In the tile, mutant
+  92 loads the dclk snapshot register on every ring transfer instead of on
+  SNAP only. The shadows take that register only as a SNAP finishes, and
+  every SNAP loads it afresh, so we found no input sequence that shows it.
+  In the top, mutant 30 changes bit 5 of an amplitude accumulator's reset
+  value, below the bits of the weight, and the reload that must end before a
+  lane adapts overwrites the whole accumulator. Mutant 97 starts an SRAM read
+  and loads the pair select on every ring transfer, not only on CAP_ADDR,
+  and the fetch register loads only after a CAP_ADDR transfer's own read.
+- Hold margins at the top are small: +5.0 ps in sign-off (a scan hop in
+  shift mode at FF) and +3.0 ps in flat timing of the hierarchy
+  (``ring_in_valid`` at FF, against rclk's 200 ps of hold uncertainty). Flat timing of a tile copy
+  inside the top can read hold a few ps worse than the tile's own sign-off.
+- The top keeps 8,286 hold buffers, 3,728 of them
+  on the front-end inputs, where the input budget's hold bound of 0 counts
+  from the registers' mean arrival with 5% derates over about 550 ps of
+  clock (run record Hold padding by cause). The router's extraction reads
+  hold on these paths 20 to 30 ps tighter than sign-off does, and we have
+  not found why.
+- Each level's constraints give its raw resets the whole 941 ps from its
+  own pins, so the path from ``drst_n`` at the block's port to a tile's
+  synchronizer is bounded by flat timing alone. The first clean run's ECO
+  broke it (-48.9 ps) while both ECO sign-offs passed, and the top's ECO now
+  keeps the cells ahead of the tiles' reset pins (run record Clean sign-off
+  of both levels). A budget for the tiles' reset pins in the tile's
+  constraints would let each level's sign-off see its share.
+- The top's ECO leaves 2.4 ps of minimum-period margin at the tiles: the
+  tile ECO's view gives ``dclk`` a minimum period of 938.6 ps against the
+  941 ps clock, where the closed tile's view gives 925.4 ps (run record
+  Leakage-recovery ECO on the tile and the top). Any later change of the
+  tile must keep that figure under the period.
+- Setup inside a tile reads worse in flat timing than in the tile's own
+  sign-off: +16.4 against +24.5 ps on the closed design and +6.0 ps
+  against +19.7 ps on the ECO.
+- The Liberty models time the raw resets ``drst_n`` and ``rrst_n`` as setup
+  arcs that include the level's own clock insertion, because the
+  constraints' ``set_max_delay -ignore_clock_latency`` cannot be carried
+  into a model. Reset timing must be taken from flat timing
+  (doc/integration.rst, section Views and how to rebuild them).
+- The top's sign-off reads one Liberty model a corner for the tiles, the
+  functional one, in both modes. The tiles' scan pins are timed in shift mode
+  through that model, and the tile's ring outputs are early there by up to
+  156 ps at SS (run record Timing views against flat timing). Flat timing of
+  the shift mode covers those paths.
+- The SRAMs have only a typical timing and power view. Every figure that
+  rests on them (their timing at SS and FF, their 3 mW each and their
+  leakage) is an estimate.
+- The bump map that feeds the top's drop analysis is an estimate, and the
+  top's drop must be judged again on the chip's map.
+- The ECO keeps full and half adders, majority and XOR/XNOR cells at their
+  flavour, because their arcs differ between the kit's SS and FF libraries.
+  OpenROAD's timer read the swapped AO332, OA332 and OA331 cells about 8%
+  faster than the layout tool, so the swaps are timed by the layout tool
+  (run record Leakage-recovery ECO on the tile and the top).
+
+What was not run
+----------------
+
+- Sign-off's DRC deck ran on a sample of windows: 36 of the tile's 77 and
+  312 of the top's 1,560, each run with its default seed. No full-die DRC
+  was run.
+- The view check on the ECO's timing views, and at TT on either design.
+  The ECO's views are written in the same way as the closed design's, which
+  the check compared at SS and FF in both modes.
+- The layout check on the routed ECO tile. The ECO's sign-off holds its
+  placement, pins and wires to the closed layout instead.
+- Gate-level simulation with cell delays. The sign-off command's gate-level
+  runs and the power workload run without them.
+- The static drop with the chip's own bump map, and any dynamic drop.
+- ``signoff run --release`` on the four configurations, at the time of
+  this note (see above).

@@ -13,41 +13,89 @@ buffer in four 256x128 SRAMs.
 
 The routed top (645.8 x 235.4 um): the eight tiles in one row, the SRAMs
 north, the front-end bus south and the FEC bus north, the ring west. Drawn by
-`make top-final pictures` from run top-route-10.
+`make top-final pictures` in the clean run below.
 
 ## Status
 
-Both levels are signed off: `signoff run` ended in SIGNOFF PASS on the tile
-(run lane-route-4, commit cd89f51, 27 checks) and on the top (run
-top-route-10, commit b24639e, 29 checks). The RTL is frozen at commit
-b8e89ca ([runs/rtl_freeze.rst](runs/rtl_freeze.rst)). Figures below come from
-those two whole runs, from the project's own checks on the same layouts
-(`make routed-checks`), and, for flat timing, from
-[runs/flat_timing.rst](runs/flat_timing.rst).
+Release 1.0 is not marked yet. The release runs (`signoff run --release` on
+each of the four configurations) follow the clean run below, on its build.
+
+One `make signoff SIGNOFF_FLAGS=--record`, run from a clean checkout of
+commit c55ced4 with an empty `build/`, rebuilt both levels from the RTL to
+GDS and signed both off, ran the leakage-recovery ECO of both and signed
+those off, ran every own check with its bad case, and built the hand-off
+views. Every step passed:
+
+| Configuration | Verdict | Checks |
+|---|---|---|
+| `dfe_lane` (closed tile) | SIGNOFF PASS | 27 passed |
+| `dfe_top` (closed top, with the tile's views) | SIGNOFF PASS | 29 passed |
+| `dfe_lane_eco` | SIGNOFF PASS | 28 passed, `[frozen]` included |
+| `dfe_top_eco` | SIGNOFF PASS | 30 passed, `[frozen]` included |
+
+Every figure below comes from that run ([runs/clean_signoff.rst](runs/clean_signoff.rst)),
+whose rows are in `runs/signoff.csv`. The RTL is frozen at commit b8e89ca.
 
 | Target (specification) | Tile `dfe_lane` | Top `dfe_top` |
 |---|---|---|
-| Sign-off | SIGNOFF PASS (lane-route-4) | SIGNOFF PASS (top-route-10) |
-| Setup at SS, 941 ps | +24.5 ps | +46.7 ps; flat +16.4 ps (inside a tile) |
-| Hold at FF | +15.6 ps | +14.4 ps; flat +15.1 ps |
-| dclk insertion <= 595 ps, skew <= 100 ps | 239 ps, 20 ps inside the tile | flat over all 27,279 clock pins: 554 ps at SS, skew 71 ps |
-| Static drop (tile 1%, top 2%) | 0.36% | 1.87%, fed at bumps 50 um apart |
-| SLVT <= 35% | 8.6% | 2.3% of the top's cells, 7.8% with the tiles |
-| Utilization 56%, 1:1.6 | 56.1%, core 64.908 x 103.950 um, die 67.068 x 106.110 um | die 645.840 x 235.440 um |
+| Setup at SS (0.63 V, 100 C, 5% OCV), dclk 941 ps, 30 ps uncertainty | +24.5 ps | +138.9 ps; flat +16.4 ps (inside a tile) |
+| Hold at FF, 10 ps uncertainty (rclk 200 ps) | +15.6 ps | +5.0 ps; flat +3.0 ps |
+| Front-end input 330 ps, FEC output 470 ps, ring 3.6 ns | met (tile budgets 250 ps) | met in both modes at SS, TT and FF |
+| dclk insertion <= 595 ps, skew <= 100 ps across the hierarchy | 239 ps mean, skew 20 ps | flat over all 27,279 clock pins: 498.4 to 560.0 ps at SS, skew 61.5 ps |
+| Static drop <= 3% a rail (tile 1%, top 2%) | 0.36% | 1.89% at bumps 50 um apart; sum 2.26% |
+| SLVT <= 35% of the cells | 8.6% | 1.3% of the top's cells, 7.8% with the tiles |
+| RVT >= 30% after the ECO, every timing target met | 78.3% (72.0% before) | 98.4% (96.2% before) |
 | Throughput 25 / 200 symbols a cycle | 25 | 200 |
-| Latency <= 8 / 11 stages | 5 | 7 |
-| Cells (about 25,000 / 14,000) | 23,360 synthesized, 27,761 placed (NUM_TAPS = 1) | 11,877 synthesized, 31,124 placed (10,992 of them hold buffers) |
-| Power at TT, workload | 15.16 mW | 162.9 mW with the tiles and SRAMs |
-| Mutants, coverage | 30/30 and 19/20 caught (function run after lane-route-4); 98.4% lines, 96.8% branches | 29/30 and 19/20 caught; 98.2% lines, 97.4% branches |
-| Scan: 12 / 104 chains within two flops | 262 to 263 flops | 281 to 282 flops |
+| Latency <= 8 / 11 cycles | 5 | 7 |
+| Cells (about 25,000 / 14,000) | 23,360 synthesized, 27,761 placed | 11,877 synthesized, 28,039 placed |
+| Utilization 56%, 1:1.6; outline of the RTL freeze | 56.1%, die 67.068 x 106.110 um (7,116.6 um2, goal 7,117) | die 645.840 x 235.440 um (152,056.6 um2, goal 152,057) |
+| Channels between tiles <= 12 um | | 10.26 um |
+| 12 / 8 scan chains within two flops | 262 to 263 flops | 104 chains of 281 to 282 flops |
+| Power at TT on the workload (SRAMs 3 mW each, estimate) | 15.16 mW | 162.04 mW with the tiles and SRAMs |
+| Mutants caught, coverage | 30/30 and 19/20; 98.4% lines, 96.8% branches | 29/30 and 19/20; 98.2% lines, 97.4% branches |
 
-Open: the leakage-recovery ECO, which the specification plans and which has
-not been run, so the RVT floor is not yet judged; the top's own timing views
-(`make top-views`) are built but not compared with flat timing. Three
-mutants survive, one in the tile's draw and two in the top's; we found no
-input sequence that shows any of them at a port, and they are listed in the
-sign-off records. The top's 31,124 placed cells are over twice
-its synthesized count, mostly hold buffers (`runs/top_layout.rst`).
+The leakage-recovery ECO swaps cells with slack one flavour up (SLVT to LVT,
+LVT to RVT) on the routed databases, keeps the clock network, and changes no
+wire ([runs/eco.rst](runs/eco.rst)). Leakage is an estimate from the kit's
+Liberty, and the SRAMs' share from their typical view:
+
+| Figure | Tile before | Tile after | Top before | Top after | Block before | Block after |
+|---|---|---|---|---|---|---|
+| RVT share of the cells | 72.0% | 78.3% | 96.2% | 98.4% | 74.7% | 80.5% |
+| Cells swapped | | 2,151 | | 646 | | 17,854 |
+| Leakage at TT, uW | 26.6 | 21.1 | 17.2 | 13.5 | 745.9 | 698.2 |
+| Leakage at SS, 0.63 V, 100 C, uW | 194.6 | 159.5 | 138.2 | 112.8 | 2,210.5 | 1,904.5 |
+| Power at TT on the workload, mW | 15.16 | 15.08 | 162.04 | 161.38 | 162.04 | 161.38 |
+| Setup at SS / hold at FF, ps | +24.5 / +15.6 | +19.7 / +15.6 | +138.9 / +5.0 | +54.9 / +5.0 | | |
+
+In the rows of cells and leakage, the top's columns count its own cells
+without the tiles and the SRAMs; its power and slack are those of the top's
+sign-off, which holds the tiles and the SRAMs. The block is the eight tiles,
+the top and the four SRAMs (515.6 uW of the leakage at both corners, an
+estimate).
+
+Open:
+
+- `signoff run --release` on the four configurations has not finished, so
+  release 1.0 is not marked.
+- Hold margins at the top are thin: +5.0 ps in sign-off and +3.0 ps in flat
+  timing. The top keeps 8,286 hold buffers, 3,728 of them on the front-end
+  inputs, and the router's extraction reads those paths 20 to 30 ps tighter
+  than sign-off, for a reason not yet found
+  ([runs/hold_padding.rst](runs/hold_padding.rst)).
+- Only flat timing bounds the raw resets from the block's ports to the
+  tiles' synchronizers, since each level's constraints give them the whole
+  941 ps from its own pins.
+- The reset value of STEP lets no floating tap settle on the lines that we
+  measured; software must write it (0x9576 on the testbench's line). The
+  RTL is frozen, so the fix is a later functional change.
+- Three drawn mutants survive (tile 92, top 30 and 97); we found no input
+  sequence that shows any of them at a port.
+- The SRAMs have typical views only, and the bump map is an estimate, so
+  the figures that rest on them are estimates.
+
+Known weaknesses, and what was not run, are in
+[doc/release_notes.rst](doc/release_notes.rst).
 
 ## Using the repository
 
@@ -62,17 +110,27 @@ placement or macro, unconnected supply), the layout check and its failing
 case, the equivalence of the placed tile with the RTL, and the early sign-off
 of both levels, the top's on the routed tile's views.
 
+`make signoff` rebuilds and signs off everything, one whole sign-off at a
+time; the clean run took 198 minutes on this machine. Add `SIGNOFF_FLAGS=--record` to renew
+`runs/signoff.csv`.
+
 | Target | What it does |
 |---|---|
 | `make synth`, `place`, `cts`, `grt`, `route`, `final`, `views` | the tile's flow, stage by stage; each stage reruns only when the content of its inputs changed |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top's flow on the tile's views, and the top's own views |
-| `make signoff-lane`, `signoff-top` | whole sign-off of one level (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff` | both levels from the sources to GDS, both sign-offs, then the own checks |
-| `make routed-checks` | the own checks on the routed levels and on their bad cases |
+| `make signoff-lane`, `signoff-top` | whole sign-off of one closed level |
+| `make eco-lane`, `eco-top` | the leakage-recovery ECO on the routed tile, then on the routed top over the tile ECO's views |
+| `make signoff-lane-eco`, `signoff-top-eco` | whole sign-off of one level's ECO |
+| `make signoff` | every step above, the own checks of both designs, and the hand-off |
+| `make routed-checks`, `eco-checks` | the own checks on the routed levels (with their bad cases) and on the ECO layouts |
 | `make flat-timing`, `flat-timing-fails` | setup, hold, dclk insertion and skew across the whole hierarchy |
+| `make view-check`, `view-check-fails` | each level's timing views against flat timing at every port |
 | `make scan-sim`, `xstate`, `vt-mix` (`LEVEL=dfe_lane` or `dfe_top`) | scan shift simulation, four-state reset check, Vt mix and utilization |
 | `make check-layout`, `check-layout-final` | the tile's floorplan and scan targets, placed or routed |
 | `make scan-sim-fails`, `xstate-fails`, `vt-mix-fails`, `check-layout-fails` | each own check on its bad case under `tests/cases/`, which must fail |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, closed and ECO, with a manifest |
+| `make cell-classes` | the routed levels' cells by class, and hold cells by endpoint group |
+| `make step-settle`, `ring-bench` | the STEP measurement and the ring's bad frames, on the reference model |
 | `make bump-sources` | the top's bump feed points for the drop analysis (`signoff/dfe_top.bumps.toml`) |
 | `make num-taps` | the tile synthesized for one, two and three floating taps |
 | `make pictures` | the small layout pictures under `doc/images/` |
@@ -99,5 +157,7 @@ testbench runs, ImageMagick for the small pictures, and Python 3.
 - [doc/design_review.rst](doc/design_review.rst): the review table, each
   finding with the test or run that covers it.
 - [doc/integration.rst](doc/integration.rst): what chip integration needs.
+- [doc/release_notes.rst](doc/release_notes.rst): what release 1.0 holds, its
+  known weaknesses and what was not run.
 - [runs/](runs/): the table of runs (`runs.csv`), a record of each run that
   decided something, and the sign-off figures (`signoff.csv`).
