@@ -318,10 +318,6 @@ closed top's. ``make handoff`` runs it when any of them is missing.
 Open items
 ----------
 
-- ``signoff run --release`` has not been run on the four configurations.
-  The release run compares every figure with ``runs/signoff.csv`` and
-  refuses to write it in the same run, so it must follow the recorded clean
-  run.
 - Each level's constraints give its raw resets the whole 941 ps from its
   own pins, so neither level's sign-off bounds the path from ``drst_n`` at
   the block's port to a tile's synchronizer. Flat timing does: +158.9 ps

@@ -4,10 +4,12 @@ Larimar-DFE release notes
 Release 1.0
 -----------
 
-Release 1.0 is not marked yet. Every step of the clean ``make signoff`` at
-commit c55ced4 passed, with SIGNOFF PASS on all four configurations. The
-release runs, ``signoff run --release`` on each configuration, follow that
-run on its build, and release 1.0 is marked only once all four pass.
+Release 1.0 is commit 8ea61f8: the design of commit c55ced4 and the
+sign-off figures that its clean ``make signoff`` recorded. Every step of
+that run passed, with SIGNOFF PASS on all four configurations, and
+``signoff run --release`` on its build then passed on each of them with
+nothing open (28, 30, 29 and 31 checks passed for ``dfe_lane``,
+``dfe_top``, ``dfe_lane_eco`` and ``dfe_top_eco``).
 
 Release 1.0 is the eight-lane floating-tap PAM4 decision-feedback equalizer,
 hardened on ASAP7 at 1.0625 GHz as the block ``dfe_top`` (645.840 x 235.440
@@ -113,5 +115,3 @@ What was not run
 - Gate-level simulation with cell delays. The sign-off command's gate-level
   runs and the power workload run without them.
 - The static drop with the chip's own bump map, and any dynamic drop.
-- ``signoff run --release`` on the four configurations, at the time of
-  this note (see above).

@@ -203,8 +203,6 @@ FF fell from +14.4 to +5.0 ps, on a scan hop in shift mode
 What was not run
 ----------------
 
-- ``signoff run --release`` ran after this run, on the same build; its
-  outcome is in the section Release runs below.
 - The view check on the ECO's views, and at TT on either design.
 - The layout check on the routed ECO tile. The ECO's sign-off holds the
   placement and the pins unchanged instead.
@@ -214,6 +212,25 @@ Release runs
 
 ``signoff run signoff/NAME.toml --release -j 12 --out FOLDER`` runs on the
 build of this run, one configuration at a time, each with its own output
-folder. dfe_lane ended in SIGNOFF PASS (28 checks passed, the comparison
-with ``runs/signoff.csv`` among them). The other three had not finished
-when this record was written.
+folder, with the sign-off figures of ``runs/signoff.csv`` as this run
+recorded them (commit 8ea61f8). Each ended in SIGNOFF PASS with nothing
+open, the comparison with ``runs/signoff.csv`` (``record``) among the
+checks passed:
+
+================ ============= ======== ========
+Configuration    Checks passed Started  Minutes
+================ ============= ======== ========
+dfe_lane         28            08:12    11
+dfe_top          30            08:24    44
+dfe_lane_eco     29            09:08    9
+dfe_top_eco      31            09:17    42
+================ ============= ======== ========
+
+The last line of each release run::
+
+  SIGNOFF PASS dfe_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS dfe_lane_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dfe_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.0 is commit 8ea61f8.

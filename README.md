@@ -17,8 +17,12 @@ north, the front-end bus south and the FEC bus north, the ring west. Drawn by
 
 ## Status
 
-Release 1.0 is not marked yet. The release runs (`signoff run --release` on
-each of the four configurations) follow the clean run below, on its build.
+**Release 1.0 is commit 8ea61f8**: the design of commit c55ced4 with the
+sign-off figures that its clean run recorded. On that run's build,
+`signoff run --release` then passed on all four configurations, with
+nothing open: SIGNOFF PASS on `dfe_lane` (28 checks), `dfe_top` (30),
+`dfe_lane_eco` (29) and `dfe_top_eco` (31), each with the comparison
+against `runs/signoff.csv`.
 
 One `make signoff SIGNOFF_FLAGS=--record`, run from a clean checkout of
 commit c55ced4 with an empty `build/`, rebuilt both levels from the RTL to
@@ -76,8 +80,6 @@ estimate).
 
 Open:
 
-- `signoff run --release` on the four configurations has not finished, so
-  release 1.0 is not marked.
 - Hold margins at the top are thin: +5.0 ps in sign-off and +3.0 ps in flat
   timing. The top keeps 8,286 hold buffers, 3,728 of them on the front-end
   inputs, and the router's extraction reads those paths 20 to 30 ps tighter
