@@ -1,0 +1,212 @@
+# Functional patch of the released tile: new cones beside their registers,
+# dead gates out, and the changed nets routed with every other wire held
+
+set out $::env(STEP_OUT)
+foreach lef $::env(STEP_LEFS) { read_lef $lef }
+read_def $::env(STEP_DEF)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc step_fail {message} {
+  puts "STEP-ECO ERROR: $message"
+  exit 1
+}
+
+proc step_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst == "NULL"} { step_fail "no instance $name" }
+  return $inst
+}
+
+proc step_net {name} {
+  set net [$::block findNet $name]
+  if {$net == "NULL"} { step_fail "no net $name" }
+  return $net
+}
+
+# Edits
+# New cells start on their register's place and are legalized below.
+set ::new_cells {}
+set ::reroute {}
+set ::removed_cells {}
+
+proc step_add_cell {name master register} {
+  set lib_master [$::db findMaster $master]
+  if {$lib_master == "NULL"} { step_fail "no master $master" }
+  set inst [odb::dbInst_create $::block $lib_master $name]
+  set origin [[step_inst $register] getLocation]
+  $inst setLocation [lindex $origin 0] [lindex $origin 1]
+  $inst setOrient R0
+  $inst setPlacementStatus PLACED
+  lappend ::new_cells $name
+}
+
+proc step_add_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc step_connect {inst_name pin net_name} {
+  set iterm [[step_inst $inst_name] findITerm $pin]
+  if {$iterm == "NULL"} { step_fail "no pin $inst_name/$pin" }
+  $iterm connect [step_net $net_name]
+}
+
+proc step_reconnect {inst_name pin net_name} {
+  set iterm [[step_inst $inst_name] findITerm $pin]
+  if {$iterm == "NULL"} { step_fail "no pin $inst_name/$pin" }
+  $iterm disconnect
+  $iterm connect [step_net $net_name]
+}
+
+proc step_remove_cell {name} {
+  set inst [step_inst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} { lappend nets $net }
+  }
+  lappend ::removed_cells $name
+  odb::dbInst_destroy $inst
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc step_reroute {name} {
+  lappend ::reroute $name
+}
+
+source $::env(STEP_EDITS)
+puts "step-eco: [llength $::new_cells] cells added, [llength $::removed_cells] removed, [llength $::reroute] nets to route"
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# Placement
+# Fill and decap cells give way. Every other cell is locked, so that only the
+# new cells move; the fill that the new cells do not cover comes back under
+# its own name, and new fill closes the gaps.
+set fill_masters {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set fillers {}
+set statuses {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[RLS]+$} $master {} kind] && [lsearch -exact $fill_masters $kind] >= 0} {
+    lappend fillers [list [$inst getName] $master {*}[$inst getLocation] [$inst getOrient]]
+    odb::dbInst_destroy $inst
+  } elseif {[lsearch -exact $::new_cells [$inst getName]] < 0} {
+    lappend statuses [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach entry $statuses {
+  [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+}
+check_placement -verbose
+
+set moved {}
+foreach name $::new_cells {
+  set inst [step_inst $name]
+  lappend moved "$name [$inst getLocation] [$inst getOrient]"
+}
+
+# Fill back: a filler stays unless a new cell overlaps it
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
+}
+set new_boxes {}
+foreach name $::new_cells { lappend new_boxes [[step_inst $name] getBBox] }
+set refilled 0
+set given_way {}
+foreach filler $fillers {
+  lassign $filler name master x y orient
+  set lib_master [$db findMaster $master]
+  set x1 [expr {$x + [$lib_master getWidth]}]
+  set y1 [expr {$y + [$lib_master getHeight]}]
+  set covered 0
+  foreach box $new_boxes {
+    if {[overlaps $box $x $y $x1 $y1]} { set covered 1; break }
+  }
+  if {$covered} { lappend given_way $name; continue }
+  set inst [odb::dbInst_create $block $lib_master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr refilled
+}
+global_connect
+set fill_cells {}
+foreach kind $fill_masters {
+  foreach vt {R L SL} { lappend fill_cells ${kind}_ASAP7_75t_$vt }
+}
+filler_placement -prefix STEP_FILL_ $fill_cells
+global_connect
+check_placement -verbose
+puts "step-eco: fill kept $refilled, gave way [llength $given_way]"
+
+set report [open $out/placement.txt w]
+puts $report "cells_added [llength $::new_cells]"
+puts $report "cells_removed [llength $::removed_cells]"
+foreach line $moved { puts $report "placed $line" }
+foreach name $given_way { puts $report "fill_removed $name" }
+foreach inst [$block getInsts] {
+  if {[string match STEP_FILL_* [$inst getName]]} {
+    puts $report "fill_added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+  }
+}
+close $report
+
+# Changed nets lose their wires, and the patched layout is written unrouted
+# there
+foreach name $::reroute {
+  set net [$block findNet $name]
+  if {$net == "NULL"} { continue }
+  set wire [$net getWire]
+  if {$wire != "NULL"} { odb::dbWire_destroy $wire }
+}
+write_def $out/patched.def
+
+# Scratch routing
+# Every other signal net becomes special, with its shapes as special wires,
+# so that the router sees them as fixed and routes only the changed nets.
+set routed_names {}
+foreach name $::reroute { dict set routed_names $name 1 }
+set held 0
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} { continue }
+  if {[dict exists $routed_names [$net getName]]} { continue }
+  set wire [$net getWire]
+  if {$wire == "NULL"} { continue }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set point [$shape cget -point]
+        set via [$box getTechVia]
+        if {$via == "NULL"} { set via [$box getVia] }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape cget -layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy $wire
+  $net setSpecial
+  incr held
+}
+puts "step-eco: $held nets held as special wiring"
+
+set_routing_layers -signal M2-M6 -clock M2-M6
+set_global_routing_layer_adjustment M2-M6 0.25
+global_route -verbose
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/route_drc.rpt -verbose 1
+write_def $out/scratch.def
