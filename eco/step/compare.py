@@ -3,7 +3,8 @@
 connections, places and wires must be one that the patch lists.
 
 Prints the patch's cell list and the layers whose wiring changed, and exits
-1 on any difference outside the patch.
+1 on any difference outside the patch. Nets that the router moved to make
+way for the new wires, after the splice, are reported apart.
 """
 
 import argparse
@@ -81,6 +82,7 @@ def main():
     parser.add_argument('--cones', required=True, help="the patch's report from cones.py")
     parser.add_argument('--placement', required=True, help="the patch's placement report")
     parser.add_argument('--reroute', required=True, help='nets that the patch routes')
+    parser.add_argument('--spliced-def', help='the layout before the router made way for the new wires')
     parser.add_argument('--out', required=True)
     args = parser.parse_args()
 
@@ -156,19 +158,26 @@ def main():
     report.append(f'fill_removed {len(gone & fill_removed)}')
     report.append(f'fill_added {len(new_components_added & fill_added)}')
 
+    made_way = set()
+    if args.spliced_def:
+        _, spliced_routing = read_def(args.spliced_def)
+        made_way = {name for name in new_routing if name not in reroute
+                    and new_routing.get(name) != spliced_routing.get(name)}
     changed_nets = []
     touched = set()
     for name in sorted(set(old_routing) | set(new_routing)):
         before, after = old_routing.get(name), new_routing.get(name)
         if before == after:
             continue
-        if name not in reroute and name in new_routing:
+        if name not in reroute and name not in made_way and name in new_routing:
             faults.append(f'net {name} rerouted outside the patch')
             continue
         changed_nets.append(name)
         touched |= layers(before or '') | layers(after or '')
     order = [f'{kind}{index}' for index in range(1, 10) for kind in ('M', 'V')]
     report.append(f'nets_rerouted {len(changed_nets)}')
+    report.append(f'nets_made_way {len(made_way)}')
+    report.extend(f'  made_way {name}' for name in sorted(made_way))
     report.append('layers_changed ' + ' '.join(layer for layer in order if layer in touched))
     report.append('layers_unchanged ' + ' '.join(layer for layer in order[:-1] if layer not in touched))
     for fault in faults:

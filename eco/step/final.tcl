@@ -19,6 +19,18 @@ if {[llength $open_nets] > 0} {
 }
 check_placement
 
+# The router treated the held nets as special wiring, whose end-of-line and
+# corner rules it does not apply to the new wires beside them. A pass over
+# the spliced layout, with every wire loaded as it is, mends those; it may
+# move a neighbour to make way, which the comparison reports.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/repair_drc.rpt -verbose 1
+detailed_route -check_only -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $out/final_drc.rpt -verbose 1
+if {[file size $out/final_drc.rpt] > 0} {
+  puts "STEP-ECO ERROR: the router's check finds violations on the patched layout, see $out/final_drc.rpt"
+  exit 1
+}
+write_def $out/final.def
+
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {

@@ -65,15 +65,15 @@ $(STEP_LANE)/final.def: $(STEP_LANE)/eco.stamp
 	  || { tail -20 $(STEP_PATCH_OUT)/patch.log; exit 1; }
 	sed -n 's/^step_reroute {\(.*\)}$$/\1/p' $(STEP_PATCH_OUT)/edits.tcl > $(STEP_PATCH_OUT)/reroute.txt
 	python3 eco/step/splice.py --patched $(STEP_PATCH_OUT)/patched.def --scratch $(STEP_PATCH_OUT)/scratch.def \
-	  --nets $(STEP_PATCH_OUT)/reroute.txt --out $(STEP_PATCH_OUT)/final.def
-	$(STEP_LAYOUT_ENV) STEP_OUT=$(abspath $(STEP_PATCH_OUT)) STEP_FINAL_DEF=$(abspath $(STEP_PATCH_OUT)/final.def) \
+	  --nets $(STEP_PATCH_OUT)/reroute.txt --out $(STEP_PATCH_OUT)/spliced.def
+	$(STEP_LAYOUT_ENV) STEP_OUT=$(abspath $(STEP_PATCH_OUT)) STEP_FINAL_DEF=$(abspath $(STEP_PATCH_OUT)/spliced.def) \
 	  STEP_SET_RC=$(STEP_PDK)/setRC.tcl STEP_RCX_RULES=$(STEP_PDK)/rcx_patterns.rules \
 	  $(STEP_PIN) $(PNR_EXE) -no_init -threads $(STEP_THREADS) -exit eco/step/final.tcl > $(STEP_PATCH_OUT)/final.log 2>&1 \
 	  || { tail -20 $(STEP_PATCH_OUT)/final.log; exit 1; }
 	python3 eco/step/compare.py --old-netlist $(STEP_START_NETLIST) --new-netlist $(STEP_PATCH_OUT)/final.v \
 	  --old-def $(STEP_START_DEF) --new-def $(STEP_PATCH_OUT)/final.def --cones $(STEP_PATCH_OUT)/cones.txt \
 	  --placement $(STEP_PATCH_OUT)/placement.txt --reroute $(STEP_PATCH_OUT)/reroute.txt \
-	  --out $(STEP_PATCH_OUT)/compare.txt
+	  --spliced-def $(STEP_PATCH_OUT)/spliced.def --out $(STEP_PATCH_OUT)/compare.txt
 	cp $(STEP_PATCH_OUT)/final.v $(STEP_PATCH_OUT)/final.spef $(STEP_LANE)/
 	cp $(STEP_PATCH_OUT)/final.def $@
 
@@ -129,7 +129,7 @@ step-compare-fails: $(STEP_LANE)/final.def
 	@if python3 eco/step/compare.py --old-netlist $(STEP_START_NETLIST) --new-netlist $(STEP_COMPARE_BAD)/final.v \
 	  --old-def $(STEP_START_DEF) --new-def $(STEP_LANE)/final.def --cones $(STEP_PATCH_OUT)/cones.txt \
 	  --placement $(STEP_PATCH_OUT)/placement.txt --reroute $(STEP_PATCH_OUT)/reroute.txt \
-	  --out $(STEP_COMPARE_BAD)/compare.txt > $(STEP_COMPARE_BAD)/log.txt 2>&1; then \
+	  --spliced-def $(STEP_PATCH_OUT)/spliced.def --out $(STEP_COMPARE_BAD)/compare.txt > $(STEP_COMPARE_BAD)/log.txt 2>&1; then \
 	  echo "compare.py passed a netlist with a pin moved outside the patch"; exit 1; fi
 	@grep 'outside the patch' $(STEP_COMPARE_BAD)/compare.txt
 	@echo "compare.py rejects the bad case, as it must"
