@@ -1,0 +1,130 @@
+# Lane tile with the new reset value of STEP: sign-off configuration
+include = ["signoff/dfe_lane.limits.toml", "signoff/dfe_lane.ports.toml"]
+design = "designs/dfe_lane_step.json"
+
+# The released tile, which the patch starts from, and the patch's output
+[vars]
+released = "build/eco/dfe_lane"
+step_root = "build/step"
+
+# The patched RTL's own synthesis is the reference of the equivalence check.
+[files]
+synth = "$step_root/dfe_lane/synth/synth.v"
+def = "$step_root/dfe_lane/final.def"
+gds = "$step_root/dfe_lane/final.gds"
+
+# The patch puts in the new reset cones of u_node.u_step.value and copy,
+# takes out the gates that no longer drive anything, and reroutes only the
+# nets that changed. Every other cell keeps its place, and the clock network,
+# pins and die stay as released. A filler or decap that gives way to a new
+# cell counts as no change, so none is listed. The changed nets run on
+# every wiring layer of the tile, M1 to M6, so no layer is held whole.
+[frozen]
+start = "$released/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+except = [
+  "_33796_", "_33799_", "_33804_", "_33807_", "_33810_", "_33813_", "_33816_", "_33818_",
+  "_33822_", "_33824_", "_33826_", "_33828_", "_34041_", "_34042_", "_34044_", "_34045_",
+  "_34046_", "_34047_", "_34048_", "_34049_", "_34051_", "_34053_", "_34055_", "_34057_"
+]
+layers = []
+reason = "the reset logic of STEP's twelve changed bits, in value and in copy, is replaced, and its 24 old gates are removed"
+
+# Goals at the patch's own figures, so that a later run of the patch that
+# costs more fails. The released ECO's figures are those of eco-lane-6.
+
+# Released 0.0217 mW. Here 0.0218 mW with the new reset gates.
+[[goal]]
+figure = "leakage_power_mw"
+max = 0.0219
+
+# Released 15.08 mW. Here 15.05 mW on the same workload.
+[[goal]]
+figure = "power_mw"
+max = 15.06
+
+# Released 0, since the swaps added nothing. Here the 33 new reset gates.
+[[goal]]
+figure = "cells_added"
+max = 33
+
+# Released 0. Here the 24 old reset gates.
+[[goal]]
+figure = "cells_removed"
+max = 24
+
+# Released 0
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Released 0, since the swaps changed no wire. Here the new and changed
+# nets, the removed ones, and nine that the router moved to make way.
+[[goal]]
+figure = "nets_rerouted"
+max = 139
+
+# Released 27,761. Here 24 fewer and 33 more.
+[[goal]]
+figure = "placed_cells"
+min = 27770
+max = 27770
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dfe_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dfe_lane_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by placement after synthesis"
+
+# Crossings
+# The ring node's channel between rclk and dclk (Larimar-DFE interface,
+# section The node state machine), and the raw resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_node.u_control.req", "u_node.u_receiver.req_s4", "u_node.u_receiver.cfg_ready"]
+reason = "req, ack (req_s4) and cfg_ready are levels of the four-phase handshake, each taken through a two-stage synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.u_control.hold_addr", "u_node.u_control.hold_data"]
+reason = "the holding registers are loaded with req and stay unchanged until ack_s2 falls. The copies, the snapshot and the forced accumulator values take them on the copy clock and load, which open only on the rising edge of the synchronized request (req_s2 and not req_s3)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.u_ctrl.copy", "u_node.u_step.copy", "u_node.u_h1.copy", "u_node.g_level[*].u_level.copy", "u_node.g_tap[*].u_amp.copy", "u_node.g_tap[*].u_pos.copy"]
+reason = "the dclk copies change only in a transfer. Their rclk registers read them back in READBACK while the synchronized acknowledge ack_s2 is low, when no transfer is in flight"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.snap_h1", "u_node.snap_level", "u_node.snap_amp", "u_node.snap_pos"]
+reason = "the dclk snapshot register loads at the start of the SNAP transfer, and the rclk shadows take it when the transfer finishes, on the rising synchronized acknowledge ack_s2"
+
+[[crossing]]
+scheme = "reset"
+from = ["drst_n"]
+to = ["u_dclk_reset.stage"]
+modes = ["func"]
+reason = "the raw dclk reset clears its two-stage reset synchronizer asynchronously, and the release leaves it on dclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rrst_n"]
+to = ["u_rclk_reset.stage"]
+modes = ["func"]
+reason = "the raw rclk reset clears its two-stage reset synchronizer asynchronously, and the release leaves it on rclk"
+
+# In test mode the reset synchronizers are bypassed and the reset ports drive
+# every register's reset directly (Larimar-DFE interface, section Test mode).
+[[crossing]]
+scheme = "other"
+from = ["drst_n", "rrst_n"]
+modes = ["shift"]
+reason = "in test mode the tester holds both reset ports steady through shift and capture, and the bypass passes them to the resets of both domains, which the test clock mux has put on dclk"
