@@ -133,3 +133,33 @@ step-compare-fails: $(STEP_LANE)/final.def
 	  echo "compare.py passed a netlist with a pin moved outside the patch"; exit 1; fi
 	@grep 'outside the patch' $(STEP_COMPARE_BAD)/compare.txt
 	@echo "compare.py rejects the bad case, as it must"
+
+# STEP after reset in the four-state simulation of the patched tile
+# The reset check's bench, as a patched copy that prints every response; the
+# tile's reads of STEP must carry the patched package's value with no
+# unknown bit. The same run on the released tile must fail.
+STEP_VALUE_PACKAGE = $(STEP_SRC)/rtl/dfe_pkg.sv
+
+# $(call step_value,NETLIST,WORK DIR)
+define step_value
+	@rm -rf $(2) && mkdir -p $(2)/scripts/xstate
+	cp scripts/xstate/xstate_tb.sv $(2)/scripts/xstate/
+	patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -d $(2) -i $(abspath eco/step/checks/xstate.patch)
+	$(call checks_fold,$(1),$(2)/netlist.v)
+	@printf '%s\n' $(2)/netlist.v $(CHECKS_CELL_MODELS) $(2)/scripts/xstate/xstate_tb.sv > $(2)/files.f
+	$(call check_simulate,$(2)/files.f,xstate_tb,$(2)/sim.log,,$(CHECK_SIM_NETLIST_OPTIONS))
+endef
+
+.PHONY: step-value step-value-fails
+step-value: $(STEP_LANE)/final.def $(STEP_SOURCE_DONE)
+	$(call step_value,$(STEP_LANE)/final.v,$(STEP_LANE)/step_value)
+	python3 eco/step/step_value.py --log $(STEP_LANE)/step_value/sim.log --package $(STEP_VALUE_PACKAGE)
+
+step-value-fails: $(STEP_SOURCE_DONE)
+	$(call step_value,$(STEP_START_NETLIST),$(STEP_LANE)/step_value_released)
+	@if python3 eco/step/step_value.py --log $(STEP_LANE)/step_value_released/sim.log --package $(STEP_VALUE_PACKAGE) \
+	  > $(STEP_LANE)/step_value_released/judge.txt 2>&1; then \
+	  cat $(STEP_LANE)/step_value_released/judge.txt; echo "step-value passed the released tile"; exit 1; fi
+	@grep -m1 'expected 9576' $(STEP_LANE)/step_value_released/judge.txt \
+	  || { cat $(STEP_LANE)/step_value_released/judge.txt; echo "step-value failed, but not on STEP's value"; exit 1; }
+	@echo "step-value rejects the released tile, as it must"
