@@ -26,6 +26,9 @@ include scripts/checks.mk
 include scripts/spec_checks.mk
 include scripts/view_checks.mk
 include eco/eco.mk
+include eco/step/source.mk
+include eco/step/patch.mk
+include eco/step/layout.mk
 
 BUILD ?= build/flow/$(LEVEL)
 
@@ -274,35 +277,82 @@ eco-checks:
 	  FLAT_TOP_NETLIST=build/eco/dfe_top/final.v FLAT_TOP_SPEF=build/eco/dfe_top/final.spef || status=1; \
 	exit $$status
 
+# Sign-off of the STEP reset value ECO of each level, every check
+.PHONY: signoff-lane-step signoff-top-step
+STEP_SIGNOFF_VARS = $(if $(filter-out build/step,$(STEP_ROOT)),-D step_root=$(STEP_ROOT))
+
+signoff-lane-step: step-lane
+	$(SIGNOFF) run signoff/dfe_lane_step.toml -j $(SIGNOFF_CORES) $(STEP_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
+signoff-top-step: step-top
+	$(SIGNOFF) run signoff/dfe_top_step.toml -j $(SIGNOFF_CORES) $(STEP_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
 # Every level from the sources to GDS, its sign-off, the own checks, the
-# leakage-recovery ECO of both levels with theirs, and the hand-off views.
-# The tile's sign-off runs whole before the top is laid out on its views.
-# Whole sign-offs run one at a time. The tile's ECO runs beside the top's
-# sign-off, and the own checks of the closed levels beside the tile ECO's
-# sign-off and the top's ECO. A failed step is reported and the rest still
-# run; the target fails at the end.
+# leakage-recovery ECO and the STEP reset value ECO of both levels with
+# theirs, and the hand-off views. A stage starts as soon as the stages whose
+# output it reads have ended, so that sign-offs run side by side.
+#
+# The cores of the sign-offs that can run together add up to 15 at most:
+# the tile's 7 beside the top's layout, the top's 8 beside the tile ECOs' 4
+# and 3, and the two top ECOs' 7 each. The tile ECO's sign-off also waits
+# for the routed checks, for their cores alone. The layouts keep release
+# 1.0's cores, so that they come out as released.
+#
+# A sign-off or ECO takes the layout that an earlier stage made: -o keeps its
+# make from checking that layout's stamps while another stage may write them.
+# A failed stage is reported and the rest still run; the target fails at
+# the end.
 SIGNOFF_LOGS := build/logs
+SIGNOFF_STAGES := step-source spec-checks tile-layout tile-signoff top-layout routed-checks \
+  top-signoff tile-eco tile-eco-signoff top-eco top-eco-signoff eco-checks handoff \
+  step-eco-lane step-lane tile-step-signoff step-top top-step-signoff step-checks patch-checks
+
 .PHONY: signoff
 signoff:
-	@mkdir -p $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/*.status
 	@status=0; \
 	step() { name=$$1; shift; echo "signoff: $$name"; \
-	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "signoff: $$name passed"; \
-	  else echo "signoff: $$name FAILED, see $(SIGNOFF_LOGS)/$$name.log"; tail -5 $(SIGNOFF_LOGS)/$$name.log; status=1; fi; }; \
-	step tile-layout $(MAKE) --no-print-directory views LEVEL=dfe_lane; \
-	step tile-signoff $(MAKE) --no-print-directory signoff-lane; \
-	step top-layout $(MAKE) --no-print-directory top-final top-views; \
-	( step tile-eco $(MAKE) --no-print-directory eco-lane; exit $$status ) & eco=$$!; \
-	step top-signoff $(MAKE) --no-print-directory signoff-top; \
-	wait $$eco || status=1; \
-	( step routed-checks $(MAKE) --no-print-directory routed-checks view-check view-check-fails; exit $$status ) & checks=$$!; \
-	step tile-eco-signoff $(MAKE) --no-print-directory signoff-lane-eco; \
-	step top-eco $(MAKE) --no-print-directory eco-top; \
-	wait $$checks || status=1; \
-	step top-eco-signoff $(MAKE) --no-print-directory signoff-top-eco; \
-	step eco-checks $(MAKE) --no-print-directory eco-checks; \
-	step handoff $(MAKE) --no-print-directory handoff; \
-	step spec-checks $(MAKE) --no-print-directory step-settle step-settle-fails ring-bench ring-bench-fails; \
+	  if "$$@" > $(SIGNOFF_LOGS)/$$name.log 2>&1; then echo "signoff: $$name passed"; echo 0 > $(SIGNOFF_LOGS)/$$name.status; \
+	  else echo "signoff: $$name FAILED, see $(SIGNOFF_LOGS)/$$name.log"; tail -5 $(SIGNOFF_LOGS)/$$name.log; \
+	    echo 1 > $(SIGNOFF_LOGS)/$$name.status; fi; }; \
+	after() { for name; do until [ -f $(SIGNOFF_LOGS)/$$name.status ]; do sleep 10; done; done; }; \
+	make="$(MAKE) --no-print-directory"; \
+	( step step-source $$make step-source; \
+	  step spec-checks $$make step-settle step-settle-fails ring-bench ring-bench-fails \
+	    step-settle-default step-settle-default-fails step-source-fails step-bench step-bench-fails ) & \
+	( step tile-layout $$make views LEVEL=dfe_lane; \
+	  step tile-signoff $$make signoff-lane SIGNOFF_CORES=7 -o build/flow/dfe_lane/final.def ) & \
+	( after tile-layout; \
+	  step top-layout $$make top-final top-views; \
+	  step routed-checks $$make routed-checks view-check view-check-fails ) & \
+	( after tile-signoff top-layout; \
+	  step top-signoff $$make signoff-top SIGNOFF_CORES=8 -o $(TOP_BUILD)/final.def; \
+	  after tile-eco; \
+	  step top-eco $$make eco-top -o eco-lane; \
+	  after tile-eco-signoff; \
+	  step top-eco-signoff $$make signoff-top-eco SIGNOFF_CORES=7 -o eco-top ) & \
+	( after tile-signoff; \
+	  step tile-eco $$make eco-lane; \
+	  after routed-checks; \
+	  step tile-eco-signoff $$make signoff-lane-eco SIGNOFF_CORES=4 -o eco-lane ) & \
+	( after tile-eco step-source; \
+	  step step-eco-lane $$make step-eco-lane; \
+	  step step-lane $$make step-lane; \
+	  step tile-step-signoff $$make signoff-lane-step SIGNOFF_CORES=3 -o step-lane ) & \
+	( after top-eco step-lane; \
+	  step step-top $$make step-top; \
+	  after tile-step-signoff; \
+	  step top-step-signoff $$make signoff-top-step SIGNOFF_CORES=7 -o step-top ) & \
+	( after top-eco; \
+	  step eco-checks $$make eco-checks; \
+	  step handoff $$make handoff; \
+	  after step-top; \
+	  step step-checks $$make step-checks; \
+	  step patch-checks $$make step-value step-value-fails step-compare-fails -o $(STEP_LANE_DIR)/final.def ) & \
+	wait; \
+	for name in $(SIGNOFF_STAGES); do \
+	  [ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { status=1; echo "signoff: $$name did not pass"; }; \
+	done; \
 	if [ $$status = 0 ]; then echo "signoff: every step passed"; else echo "signoff: some steps FAILED"; fi; \
 	exit $$status
 
@@ -348,7 +398,14 @@ early: build/flow/dfe_lane/placed.def
 	$(MAKE) --no-print-directory top-place
 	$(SIGNOFF) run signoff/dfe_top.toml -j $(SIGNOFF_CORES) --early build/flow_top/dfe_top/placed.def --out $(CI_OUT)/dfe_top_early
 
-ci: function
+# The patched copy's benches in sign-off; its mutants and coverage run in the
+# STEP ECO's whole sign-offs
+.PHONY: function-step
+function-step: step-source
+	$(SIGNOFF) run signoff/dfe_lane_step.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/dfe_lane_step_bench
+	$(SIGNOFF) run signoff/dfe_top_step.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/dfe_top_step_bench
+
+ci: function function-step
 	$(MAKE) --no-print-directory place check-layout check-layout-fails equivalence early LEVEL=dfe_lane
 
 # Cells of each routed level by class, and hold cells by the group of
