@@ -342,7 +342,7 @@ Address  Name         Bits      Reset   Kind       Meaning
 0x000    CTRL         4:0       0x0001  copy       [0] enable, [1] freeze h1, [2] freeze
                                                    levels, [3] freeze amplitudes,
                                                    [4] freeze delays and phases
-0x001    STEP         15:0      0xA888  copy       step of h1 [3:0], levels [7:4],
+0x001    STEP         15:0      0x9576  copy       step of h1 [3:0], levels [7:4],
                                                    amplitudes [11:8], phases [15:12]
 0x002    H1           7:0       0x00    copy+force h1; a write forces ``acc_h1``
 0x003+k  LEVELk       7:0       A0 E0   copy+force data level r(k), k = 0 to 3; a write
@@ -358,6 +358,9 @@ Address  Name         Bits      Reset   Kind       Meaning
 ======== ============ ========= ======= ========== ==========================================
 
 Taps exist for t below ``NUM_TAPS``; the addresses of other taps are unmapped.
+The reset values are those of release 1.1. Release 1.0 resets STEP to 0xA888,
+with which no floating tap settles (Larimar-DFE specification, section
+Adaptation).
 TAPt_POS resets to delay offset 4 + 16t (delay 80, 96 and 112 UI) and phase 0.
 Bits outside the listed ones read as 0. Registers read back the value last
 written (or reloaded), not the live weight; the live weights come from a

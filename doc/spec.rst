@@ -137,18 +137,26 @@ delays) follow the accumulators two cycles later. Each loop can be frozen
 (CTRL) or forced by a register write, and a forced load wins over an update in
 the same cycle.
 
-Software must set STEP before it relies on the floating taps, because the
-reset value (0xA888) lets no tap settle on any line we have measured. Its
-amplitude step of 8 moves a tap by up to 25 x 2^8 / 4096 = 1.6 LSB a block,
-and a weight reaches the decisions that correct it only eight blocks later,
-so the amplitude swings over 12 to 17 LSB around the reflection. On a line
-like the top testbench's (main cursor 26 LSB, h1 3 to 6 LSB, reflections of 3
-to 8 LSB anywhere in the delay range, noise up to 16 LSB) an amplitude step
-of 6 or less settles within 2 LSB, 7 settles on some lines only, and 8 or
-more on none. With the h1, level and phase steps of the reset value the limit
-is 5. For such a line software writes 0x9576 (h1 6, levels 7, amplitudes 5,
-phases 9), as the top testbench does. The measurement is in the run record
-Amplitude step of the floating taps.
+STEP resets to 0x9576 (h1 6, levels 7, amplitudes 5, phases 9) from release
+1.1 on. Release 1.0 reset it to 0xA888, whose amplitude step of 8 lets no tap
+settle on any line we have measured: it moves a tap by up to
+25 x 2^8 / 4096 = 1.6 LSB a block, and a weight reaches the decisions that
+correct it only eight blocks later, so the amplitude swings over 12 to 17 LSB
+around the reflection. On a line like the top testbench's (main cursor
+26 LSB, h1 3 to 6 LSB, reflections of 3 to 8 LSB anywhere in the delay range,
+noise up to 16 LSB) an amplitude step of 6 or less settles within 2 LSB, 7
+settles on some lines only, and 8 or more on none. We chose 5, one below the
+largest step that settled on every seed of every line, and 0x9576 settled in
+all 24 cases of the measurement (run record Amplitude step of the floating
+taps). With release 1.0 software must write STEP before it relies on the
+floating taps.
+
+Software can still tune every field of STEP. A larger step shortens the
+pull-in at the cost of a wider swing, so on a cleaner line than the one
+measured, or for a first acquisition followed by a smaller step, another
+value may serve better. The steps of h1 and the levels bound how fast the
+loops follow a drifting channel, and a line with two or three taps, or a main
+cursor other than 26 LSB, was not measured.
 
 Ring and registers
 ------------------
