@@ -98,7 +98,9 @@ def main():
     fill_removed, fill_added = set(), set()
     for line in open(args.placement):
         words = line.split()
-        if words[0] == 'fill_removed':
+        if words[0] == 'hold_added':
+            listed_added.add(words[1])
+        elif words[0] == 'fill_removed':
             fill_removed.add(words[1])
         elif words[0] == 'fill_added':
             fill_added.add(words[1])

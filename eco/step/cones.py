@@ -4,16 +4,14 @@
 Registers whose reset value changed carry another suffix in the new netlist
 ($_SDFFE_PP0P_ against $_SDFFE_PP1P_). Their fan-in cones, up to registers
 and ports, are copied from the new netlist; each leaf is tied to the routed
-net of the same signal nearest the register, and the old cones' gates that
-drive nothing any more are removed. The edits are written as a Tcl script
-for the layout tool, with a report of every cell and net that changes.
+net that carries the same register output or port through buffers, the old
+cone's own first, and the old cones' gates that drive nothing any more are
+removed. The edits are written as a Tcl script for the layout tool, with a
+report of every cell and net that changes.
 """
 
 import argparse
-import gzip
-import hashlib
 import math
-import random
 import re
 import sys
 from collections import defaultdict
@@ -106,96 +104,6 @@ class Netlist:
         return bool(SEQUENTIAL.match(self.cells[name][0]))
 
 
-def read_functions(paths):
-    """Boolean function of each output pin, by cell name without its Vt."""
-    functions = defaultdict(dict)
-    for path in paths:
-        opener = gzip.open if path.endswith('.gz') else open
-        cell = pin = None
-        with opener(path, 'rt') as lib:
-            for line in lib:
-                match = re.match(r'\s*cell\s*\(\s*"?(\w+?)"?\s*\)', line)
-                if match:
-                    cell = re.sub(r'_ASAP7_75t_[RLS]+$', '', match.group(1))
-                    continue
-                match = re.match(r'\s*pin\s*\(\s*"?(\w+)"?\s*\)', line)
-                if match:
-                    pin = match.group(1)
-                    continue
-                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
-                if match and cell and pin:
-                    expression = match.group(1)
-                    expression = expression.replace('!', '~').replace('*', '&').replace('+', '|')
-                    expression = re.sub(r"(\w+)'", r'(~\1)', expression)
-                    functions[cell][pin] = compile(expression, f'{cell}.{pin}', 'eval')
-    return functions
-
-
-def source_value(key, width):
-    """The same random word for a register or port in both netlists. Each
-    word mixes blocks drawn at several biases, so that wide decodes are
-    met as well as their complements."""
-    seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], 'little')
-    generator = random.Random(seed)
-    value = 0
-    block = 256
-    for start in range(0, width, block):
-        bias = (0.5, 0.1, 0.9, 0.03, 0.97, 0.5, 0.25, 0.75)[(start // block) % 8]
-        for bit in range(block):
-            if generator.random() < bias:
-                value |= 1 << (start + bit)
-    return value
-
-
-def simulate(netlist, directions, functions, width):
-    """A random word on every net: ports and register outputs are sources,
-    gates are evaluated in order."""
-    mask = (1 << width) - 1
-    values = {}
-    waiting = {}
-    ready = []
-    for name, direction in netlist.ports.items():
-        if direction == 'input':
-            values[name] = source_value('port:' + name, width)
-    for name, (master, pins) in netlist.cells.items():
-        if netlist.is_sequential(name):
-            base, _ = base_name(name)
-            for pin, net in pins.items():
-                if directions[master][pin] == 'OUTPUT':
-                    values[net] = source_value(f'reg:{base}:{pin}', width)
-    for name, (master, pins) in netlist.cells.items():
-        if netlist.is_sequential(name):
-            continue
-        inputs = [net for pin, net in pins.items() if directions[master][pin] != 'OUTPUT']
-        waiting[name] = sum(1 for net in inputs if net not in values and net in netlist.drivers)
-        if waiting[name] == 0:
-            ready.append(name)
-    users = defaultdict(list)
-    for net, loads in netlist.loads.items():
-        for cell, pin in loads:
-            users[net].append(cell)
-    while ready:
-        name = ready.pop()
-        master, pins = netlist.cells[name]
-        cell = re.sub(r'_ASAP7_75t_[RLS]+$', '', master)
-        inputs = {pin: values.get(net, 0) for pin, net in pins.items() if directions[master][pin] != 'OUTPUT'}
-        for pin, net in pins.items():
-            if directions[master][pin] != 'OUTPUT':
-                continue
-            if pin not in functions.get(cell, {}):
-                raise SystemExit(f'no function for {master}.{pin}')
-            values[net] = eval(functions[cell][pin], {}, dict(inputs)) & mask
-            for user in users[net]:
-                if user in waiting:
-                    waiting[user] -= 1
-                    if waiting[user] == 0:
-                        ready.append(user)
-    unevaluated = [name for name, count in waiting.items() if count > 0]
-    if unevaluated:
-        raise SystemExit(f'combinational loop or undriven input at {unevaluated[:5]}')
-    return values
-
-
 def base_name(name):
     name = name.lstrip('\\').strip()
     match = SUFFIX.match(name)
@@ -241,10 +149,6 @@ def main():
     parser.add_argument('--old', required=True, help='the routed netlist')
     parser.add_argument('--old-def', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
-    parser.add_argument('--lib', nargs='+', required=True, help='Liberty files for the cells\' functions')
-    parser.add_argument('--width', type=int, default=4096, help='random patterns')
-    parser.add_argument('--min-activity', type=int, default=64,
-                        help='fewest ones and zeros of a signature that may be matched')
     parser.add_argument('--prefix', default='step_eco')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
@@ -274,34 +178,45 @@ def main():
     if not changed:
         raise SystemExit('no register changed its reset value')
 
-    # Signatures of every net in both netlists
-    functions = read_functions(args.lib)
-    new_values = simulate(new, directions, functions, args.width)
-    old_values = simulate(old, directions, functions, args.width)
-    routed_by_value = defaultdict(list)
-    for net, value in old_values.items():
-        if net in old.drivers:
-            routed_by_value[value].append(net)
-
     def driver_place(net):
         cell, pin = old.drivers.get(net, (None, None))
         if cell is None:
             return None
         return places.get(def_name(cell))
 
+    def buffered(net):
+        """The net and every net that buffers alone drive from it."""
+        found = [net]
+        queue = [net]
+        while queue:
+            current = queue.pop()
+            for cell, pin in old.loads.get(current, []):
+                master, pins = old.cells[cell]
+                if BUFFER.match(master):
+                    out = [n for p, n in pins.items() if directions[master][p] == 'OUTPUT'][0]
+                    found.append(out)
+                    queue.append(out)
+        return found
+
     def routed_net(new_net, target):
-        """The routed net whose signature equals the new net's, nearest the
-        register that the cone feeds, or None."""
-        value = new_values.get(new_net)
-        ones = bin(value).count('1') if value is not None else 0
-        if min(ones, args.width - ones) < args.min_activity:
+        """For a register output or a port of the new netlist, the routed net
+        that carries it, through buffers only; None for any other net."""
+        cell, pin = new.drivers[new_net]
+        if cell is None:
+            if new_net not in old.ports:
+                raise SystemExit(f'port {new_net} missing in the routed netlist')
+            root = new_net
+        elif new.is_sequential(cell):
+            base, _ = base_name(cell)
+            old_pins = old.cells[old_registers[base][0]][1]
+            if pin not in old_pins:
+                raise SystemExit(f'{old_registers[base][0]} has no pin {pin}')
+            root = old_pins[pin]
+        else:
             return None
-        candidates = [net for net in routed_by_value.get(value, [])
-                      if net not in clock_nets]
-        if not candidates:
-            return None
-        # The old cone's own net comes first, nearest the register, so
-        # that its hold buffers stay in the path
+        candidates = [net for net in buffered(root) if net not in clock_nets]
+        # The old cone's own net comes first, nearest the register, so that
+        # the hold buffers on its inputs stay in the path
         own = [net for net in candidates if net in old_cones.get(target, {})]
         if own:
             return min(own, key=lambda net: (old_cones[target][net], net))
@@ -341,7 +256,7 @@ def main():
                 if pin in pins:
                     clock_nets.add(pins[pin])
 
-    # New cones, cut where the routed netlist already carries the signal
+    # New cones, up to registers and ports
     new_cells = {}
     new_nets = {}
     leaves = {}

@@ -39,14 +39,12 @@ $(STEP_LANE)/synth/synth.v: $(STEP_LANE)/synth.stamp
 # final.tcl writes the netlist and the extraction.
 STEP_LEFS := $(STEP_PDK)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(STEP_PDK)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-STEP_FUNCTION_LIBS := $(STEP_PDK)/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
-  $(STEP_PDK)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
-  $(STEP_PDK)/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
-  $(STEP_PDK)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-  $(STEP_PDK)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 STEP_ECO_INPUTS = $(STEP_LANE)/synth/synth.v $(STEP_START_DEF) $(STEP_START_NETLIST) \
   eco/step/cones.py eco/step/patch.tcl eco/step/splice.py eco/step/final.tcl eco/step/compare.py
 STEP_PATCH_OUT := $(STEP_LANE)/patch
+# Hold margin of the new cones' repair, on placement estimates: the paths
+# from ring_in_data need 200 ps of rclk hold uncertainty at FF
+STEP_HOLD_MARGIN_PS ?= 30
 STEP_LAYOUT_ENV = STEP_LEFS="$(STEP_LEFS)"
 
 .PHONY: step-eco-lane
@@ -58,12 +56,13 @@ $(STEP_LANE)/eco.stamp: $(STEP_LANE)/synth/synth.v FORCE
 $(STEP_LANE)/final.def: $(STEP_LANE)/eco.stamp
 	@rm -rf $(STEP_PATCH_OUT) $@ && mkdir -p $(STEP_PATCH_OUT)
 	python3 eco/step/cones.py --new $(STEP_LANE)/synth/synth.v --old $(STEP_START_NETLIST) --old-def $(STEP_START_DEF) \
-	  --lef $(STEP_LEFS) --lib $(STEP_FUNCTION_LIBS) --tcl $(STEP_PATCH_OUT)/edits.tcl --report $(STEP_PATCH_OUT)/cones.txt
+	  --lef $(STEP_LEFS) --tcl $(STEP_PATCH_OUT)/edits.tcl --report $(STEP_PATCH_OUT)/cones.txt
 	$(STEP_LAYOUT_ENV) STEP_OUT=$(abspath $(STEP_PATCH_OUT)) STEP_DEF=$(abspath $(STEP_START_DEF)) \
-	  STEP_EDITS=$(abspath $(STEP_PATCH_OUT)/edits.tcl) \
+	  STEP_EDITS=$(abspath $(STEP_PATCH_OUT)/edits.tcl) STEP_SET_RC=$(STEP_PDK)/setRC.tcl \
+	  STEP_HOLD_LIBS="$(call eco_libs,FF)" STEP_HOLD_SDC=$(abspath constraints/dfe_lane_func.sdc) \
+	  STEP_HOLD_MARGIN_PS=$(STEP_HOLD_MARGIN_PS) \
 	  $(STEP_PIN) $(PNR_EXE) -no_init -threads $(STEP_THREADS) -exit eco/step/patch.tcl > $(STEP_PATCH_OUT)/patch.log 2>&1 \
 	  || { tail -20 $(STEP_PATCH_OUT)/patch.log; exit 1; }
-	sed -n 's/^step_reroute {\(.*\)}$$/\1/p' $(STEP_PATCH_OUT)/edits.tcl > $(STEP_PATCH_OUT)/reroute.txt
 	python3 eco/step/splice.py --patched $(STEP_PATCH_OUT)/patched.def --scratch $(STEP_PATCH_OUT)/scratch.def \
 	  --nets $(STEP_PATCH_OUT)/reroute.txt --out $(STEP_PATCH_OUT)/spliced.def
 	$(STEP_LAYOUT_ENV) STEP_OUT=$(abspath $(STEP_PATCH_OUT)) STEP_FINAL_DEF=$(abspath $(STEP_PATCH_OUT)/spliced.def) \

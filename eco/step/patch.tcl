@@ -41,8 +41,10 @@ proc step_add_cell {name master register} {
   lappend ::new_cells $name
 }
 
+set ::new_nets {}
 proc step_add_net {name} {
   odb::dbNet_create $::block $name
+  lappend ::new_nets $name
 }
 
 proc step_connect {inst_name pin net_name} {
@@ -63,11 +65,12 @@ proc step_remove_cell {name} {
   set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} { lappend nets $net }
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL"} { lappend nets [$net getName] }
   }
   lappend ::removed_cells $name
   odb::dbInst_destroy $inst
-  foreach net $nets {
+  foreach net_name [lsort -unique $nets] {
+    set net [$::block findNet $net_name]
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
       odb::dbNet_destroy $net
     }
@@ -103,6 +106,54 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# Hold of the new cones
+# The old cones' hold buffers on their inputs go with them, so the new cones
+# are repaired for hold at FF in the functional mode, on placement
+# estimates, with every other cell and net held. The repair's buffers join
+# the patch.
+set ::hold_cells {}
+if {[info exists ::env(STEP_HOLD_LIBS)]} {
+  set original {}
+  foreach inst [$block getInsts] { dict set original [$inst getName] 1 }
+  foreach lib $::env(STEP_HOLD_LIBS) { read_liberty $lib }
+  source $::env(STEP_SET_RC)
+  set ::clock_tree_built 1
+  read_sdc $::env(STEP_HOLD_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+
+  # Only the new cones' own nets take buffers, so that no pin of an old
+  # cell moves
+  set touchable {}
+  foreach name $::new_nets { dict set touchable $name 1 }
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::new_cells [$inst getName]] < 0} { $inst setDoNotTouch 1 }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touchable [$net getName]]} { $net setDoNotTouch 1 }
+  }
+  puts "step-eco: worst hold before repair [format %.1f [worst_slack -min]] ps"
+  repair_timing -hold -hold_margin $::env(STEP_HOLD_MARGIN_PS)
+  puts "step-eco: worst hold after repair [format %.1f [worst_slack -min]] ps"
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    if {![dict exists $original [$inst getName]]} {
+      lappend ::hold_cells [$inst getName]
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial]} { lappend ::reroute [$net getName] }
+      }
+    }
+  }
+  foreach net [$block getNets] { $net setDoNotTouch 0 }
+  set ::reroute [lsort -unique $::reroute]
+  set ::new_cells [concat $::new_cells $::hold_cells]
+  puts "step-eco: [llength $::hold_cells] hold buffers added"
+  detailed_placement
+}
+
 foreach entry $statuses {
   [lindex $entry 0] setPlacementStatus [lindex $entry 1]
 }
@@ -151,6 +202,8 @@ puts "step-eco: fill kept $refilled, gave way [llength $given_way]"
 set report [open $out/placement.txt w]
 puts $report "cells_added [llength $::new_cells]"
 puts $report "cells_removed [llength $::removed_cells]"
+puts $report "hold_buffers_added [llength $::hold_cells]"
+foreach name $::hold_cells { puts $report "hold_added $name [[[step_inst $name] getMaster] getName]" }
 foreach line $moved { puts $report "placed $line" }
 foreach name $given_way { puts $report "fill_removed $name" }
 foreach inst [$block getInsts] {
@@ -162,12 +215,15 @@ close $report
 
 # Changed nets lose their wires, and the patched layout is written unrouted
 # there
+set routed_list [open $out/reroute.txt w]
 foreach name $::reroute {
   set net [$block findNet $name]
   if {$net == "NULL"} { continue }
+  puts $routed_list $name
   set wire [$net getWire]
   if {$wire != "NULL"} { odb::dbWire_destroy $wire }
 }
+close $routed_list
 write_def $out/patched.def
 
 # Scratch routing

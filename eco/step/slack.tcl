@@ -17,10 +17,10 @@ set report [open $::env(STEP_REPORT) w]
 foreach {kind path_delay} {setup max hold min} {
   set worst [worst_slack -$path_delay]
   puts $report [format "%s %s %s worst %.2f ps" $mode $corner $kind $worst]
-  set to_registers [get_property [lindex [find_timing_paths -path_delay $path_delay -to [get_pins -of_objects $registers -filter "name == D"]] 0] slack]
+  set to_registers [get_property [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1000 -sort_by_slack -to [get_pins -of_objects $registers -filter "name == D"]] 0] slack]
   puts $report [format "%s %s %s to_patched_registers %.2f ps" $mode $corner $kind $to_registers]
   if {[llength $patch] > 0} {
-    set through [get_property [lindex [find_timing_paths -path_delay $path_delay -through [get_pins -of_objects $patch -filter "direction == output"]] 0] slack]
+    set through [get_property [lindex [find_timing_paths -path_delay $path_delay -group_path_count 1000 -sort_by_slack -through [get_pins -of_objects $patch -filter "direction == output"]] 0] slack]
     puts $report [format "%s %s %s through_patch %.2f ps" $mode $corner $kind $through]
   }
 }
