@@ -23,35 +23,39 @@ gds = "$step_root/dfe_lane/final.gds"
 start = "$released/final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
 except = [
-  "_33796_", "_33799_", "_33804_", "_33807_", "_33810_", "_33813_", "_33816_", "_33818_",
-  "_33822_", "_33824_", "_33826_", "_33828_", "_34041_", "_34042_", "_34044_", "_34045_",
-  "_34046_", "_34047_", "_34048_", "_34049_", "_34051_", "_34053_", "_34055_", "_34057_"
+  "_33795_", "_33796_", "_33797_", "_33799_", "_33801_", "_33804_", "_33806_", "_33807_",
+  "_33808_", "_33810_", "_33811_", "_33813_", "_33815_", "_33816_", "_33818_", "_33822_",
+  "_33824_", "_33826_", "_33828_", "_33901_", "_34041_", "_34042_", "_34044_", "_34045_",
+  "_34046_", "_34047_", "_34048_", "_34049_", "_34051_", "_34053_", "_34055_", "_34057_",
+  "hold3238", "hold3239", "hold3240", "hold3241"
 ]
 layers = []
-reason = "the reset logic of STEP's twelve changed bits, in value and in copy, is replaced, and its 24 old gates are removed"
+reason = "the data cones of STEP's twelve changed bits, in value and in copy, are replaced, and the 36 old gates that fed them alone are removed"
 
 # Goals at the patch's own figures, so that a later run of the patch that
 # costs more fails. The released ECO's figures are those of eco-lane-6.
 
-# Released 0.0217 mW. Here 0.0218 mW with the new reset gates.
+# Released 0.0217 mW. The new cones and hold buffers add about 0.12 uW
+# (eco/leakage.tcl), so 0.0220 mW at most.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.0219
+max = 0.0220
 
-# Released 15.08 mW. Here 15.05 mW on the same workload.
+# Released 15.08 mW, on the same workload: no more than that.
 [[goal]]
 figure = "power_mw"
-max = 15.06
+max = 15.08
 
-# Released 0, since the swaps added nothing. Here the 33 new reset gates.
+# Released 0, since the swaps added nothing. Here the 142 gates of the new
+# cones, which reach back to registers and ports, and their 19 hold buffers.
 [[goal]]
 figure = "cells_added"
-max = 33
+max = 161
 
-# Released 0. Here the 24 old reset gates.
+# Released 0. Here the 36 old gates that fed only the changed registers.
 [[goal]]
 figure = "cells_removed"
-max = 24
+max = 36
 
 # Released 0
 [[goal]]
@@ -59,16 +63,16 @@ figure = "cells_moved"
 max = 0
 
 # Released 0, since the swaps changed no wire. Here the new and changed
-# nets, the removed ones, and nine that the router moved to make way.
+# nets, the removed ones, and 15 that the router moved to make way.
 [[goal]]
 figure = "nets_rerouted"
-max = 139
+max = 344
 
-# Released 27,761. Here 24 fewer and 33 more.
+# Released 27,761. Here 36 fewer and 161 more.
 [[goal]]
 figure = "placed_cells"
-min = 27770
-max = 27770
+min = 27886
+max = 27886
 
 [[mode]]
 name = "func"

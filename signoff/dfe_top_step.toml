@@ -29,11 +29,12 @@ reason = "the patch is inside the tile, whose pins and outline are unchanged"
 # same layout with the released tile. A netlist start gives no figure of
 # moved cells or rerouted nets.
 
-# Released 0.5323 mW. Each tile's leakage rose by up to 0.0001 mW in its
-# own run, so eight of them may add 0.0008 mW.
+# Released 0.5323 mW. Each tile's leakage rose from 0.0217 to 0.0220 mW in
+# its own run (the new cones and their hold buffers), so eight of them add
+# about 0.0018 mW.
 [[goal]]
 figure = "leakage_power_mw"
-max = 0.5331
+max = 0.5343
 
 # Released 161.38 mW. The tiles' power fell in their own runs, and the top's
 # own cells are unchanged, so the top may use no more than released.
