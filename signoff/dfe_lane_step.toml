@@ -47,10 +47,11 @@ figure = "power_mw"
 max = 15.08
 
 # Released 0, since the swaps added nothing. Here the 142 gates of the new
-# cones, which reach back to registers and ports, and their 19 hold buffers.
+# cones, which reach back to registers and ports, a buffer on scan_mode and
+# 19 hold buffers.
 [[goal]]
 figure = "cells_added"
-max = 161
+max = 162
 
 # Released 0. Here the 36 old gates that fed only the changed registers.
 [[goal]]
@@ -63,16 +64,16 @@ figure = "cells_moved"
 max = 0
 
 # Released 0, since the swaps changed no wire. Here the new and changed
-# nets, the removed ones, and 15 that the router moved to make way.
+# nets, the removed ones, and 11 that the router moved to make way.
 [[goal]]
 figure = "nets_rerouted"
-max = 344
+max = 341
 
-# Released 27,761. Here 36 fewer and 161 more.
+# Released 27,761. Here 36 fewer and 162 more.
 [[goal]]
 figure = "placed_cells"
-min = 27886
-max = 27886
+min = 27887
+max = 27887
 
 [[mode]]
 name = "func"

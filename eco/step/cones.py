@@ -150,6 +150,7 @@ def main():
     parser.add_argument('--old-def', required=True)
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--prefix', default='step_eco')
+    parser.add_argument('--port-buffer', default='BUFx2_ASAP7_75t_R')
     parser.add_argument('--tcl', required=True)
     parser.add_argument('--report', required=True)
     args = parser.parse_args()
@@ -215,6 +216,14 @@ def main():
         else:
             return None
         candidates = [net for net in buffered(root) if net not in clock_nets]
+        # A port keeps its one input buffer as its only load, so that the
+        # tile's view gives the pin the capacitance it had
+        if cell is None and len(candidates) > 1:
+            candidates.remove(root)
+        elif cell is None:
+            # A port whose only load is not a buffer gets a buffer of the
+            # patch's own beside that load
+            return 'port:' + root
         # The old cone's own net comes first, nearest the register, so that
         # the hold buffers on its inputs stay in the path
         own = [net for net in candidates if net in old_cones.get(target, {})]
@@ -293,9 +302,20 @@ def main():
     for cell in sorted(cone_of):
         new_cells[cell] = sorted(cone_of[cell])[0]
 
+    port_buffers = {}
+
+    def resolve(match):
+        if not match.startswith('port:'):
+            return ('old', match)
+        port = match[len('port:'):]
+        if port not in port_buffers:
+            port_buffers[port] = (f'{args.prefix}_port_{len(port_buffers)}',
+                                  f'{args.prefix}_net_port_{len(port_buffers)}')
+        return ('new', port_buffers[port][1])
+
     def net_for(net, register):
         if (net, register) in leaves:
-            return ('old', leaves[(net, register)])
+            return resolve(leaves[(net, register)])
         cell, _ = new.drivers[net]
         if cell in new_cells:
             new_nets.setdefault(net, f'{args.prefix}_net_{len(new_nets)}')
@@ -303,7 +323,7 @@ def main():
         match = routed_net(net, register)
         if match is None:
             raise SystemExit(f'{net} has neither a new driver nor a routed twin')
-        return ('old', match)
+        return resolve(match)
 
     names = {}
     for index, cell in enumerate(sorted(new_cells)):
@@ -347,7 +367,15 @@ def main():
         reconnected.append(f'reconnect {def_name(sink)} {sink_pin} {def_name(net)}')
         if kind == 'old':
             added_loads[net].append(f'{def_name(sink)}/{sink_pin}')
-    lines[net_lines_at:net_lines_at] = [f'step_add_net {net}' for net in sorted(new_nets.values())]
+    port_lines = []
+    for port, (buffer, net) in sorted(port_buffers.items()):
+        beside = old.loads[port][0][0]
+        port_lines += [f'step_add_cell {buffer} {args.port_buffer} {{{def_name(beside)}}}',
+                       f'step_add_net {net}',
+                       f'step_connect {buffer} A {{{def_name(port)}}}',
+                       f'step_connect {buffer} Y {{{net}}}']
+        added_loads[port].append(f'{buffer}/A')
+    lines[net_lines_at:net_lines_at] = [f'step_add_net {net}' for net in sorted(new_nets.values())] + port_lines
     # Old cones: gates left without a load once the registers' D pins move
     removed_cells = set()
     load_count = {net: len(loads) for net, loads in old.loads.items()}
@@ -386,7 +414,7 @@ def main():
                           and old.drivers.get(net, (None,))[0] in removed_cells)
     kept_touched = sorted(net for net in touched_nets if net not in removed_nets)
     changed_nets = sorted(set(def_name(n) for n in added_loads) | set(def_name(n) for n in kept_touched))
-    for net in changed_nets + sorted(new_nets.values()):
+    for net in changed_nets + sorted(new_nets.values()) + sorted(net for _, net in port_buffers.values()):
         lines.append(f'step_reroute {{{net}}}')
     open(args.tcl, 'w').write('\n'.join(lines) + '\n')
 
@@ -400,9 +428,11 @@ def main():
         if chain:
             report.append(f'hold_chain {def_name(register)} ' + ' '.join(def_name(cell) for cell in chain))
     report.extend(reconnected)
-    report.append(f'cells_added {len(new_cells)}')
+    report.append(f'cells_added {len(new_cells) + len(port_buffers)}')
     for cell in sorted(new_cells, key=lambda c: names[c]):
         report.append(f'add {names[cell]} {new.cells[cell][0]} beside {def_name(new_cells[cell])} (synthesis {cell})')
+    for port, (buffer, net) in sorted(port_buffers.items()):
+        report.append(f'add {buffer} {args.port_buffer} beside {def_name(old.loads[port][0][0])} (buffer of port {port})')
     report.append(f'cells_removed {len(removed_cells)}')
     for cell in sorted(removed_cells):
         report.append(f'remove {def_name(cell)} {old.cells[cell][0]}')

@@ -162,3 +162,15 @@ step-value-fails: $(STEP_SOURCE_DONE)
 	@grep -m1 'expected 9576' $(STEP_LANE)/step_value_released/judge.txt \
 	  || { cat $(STEP_LANE)/step_value_released/judge.txt; echo "step-value failed, but not on STEP's value"; exit 1; }
 	@echo "step-value rejects the released tile, as it must"
+
+# Picture of the patch: its new cells and routed nets over the tile, and a
+# small copy for the documents (ImageMagick)
+.PHONY: step-picture
+step-picture: $(STEP_LANE)/final.def
+	STEP_LEFS="$(STEP_LEFS)" STEP_DEF=$(abspath $(STEP_LANE)/final.def) \
+	  STEP_ROUTED=$(abspath $(STEP_PATCH_OUT)/reroute.txt) STEP_PICTURE=$(abspath $(STEP_LANE)/patch.png) \
+	  STEP_NEW="$$(awk '$$1 == "added" { print $$2 }' $(STEP_PATCH_OUT)/compare.txt | tr '\n' ' ')" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/step/picture.tcl > $(STEP_LANE)/picture.log 2>&1 \
+	  || { tail -20 $(STEP_LANE)/picture.log; exit 1; }
+	test -s $(STEP_LANE)/patch.png
+	convert $(STEP_LANE)/patch.png -resize 400x -colors 64 -strip doc/images/dfe_lane_step_patch.png
