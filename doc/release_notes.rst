@@ -1,6 +1,62 @@
 Larimar-DFE release notes
 =========================
 
+Release 1.1, in preparation
+---------------------------
+
+Release 1.1 changes the reset value of STEP from 0xA888 to 0x9576, with
+which the floating taps settle on every line that was measured
+(Larimar-DFE specification, section Adaptation). It is a functional ECO on
+release 1.0's layouts: the tile after its leakage recovery gets new cones
+for the 24 registers whose reset value changes (12 bits of the rclk register
+``u_node.u_step.value`` and of its dclk copy), placed beside them and routed
+with every other wire kept, and the top's layout is unchanged. Release 1.0
+stays exactly buildable: the RTL, model and bench changes are patches in
+``eco/step`` that make applies to a copy.
+
+It adds:
+
+- ``make step-source``, the patched copy, with bench runs that never write
+  STEP and STEP reads across each reset (run record Function of the STEP
+  reset value ECO).
+- ``make step-eco-lane``, the scripted patch on the routed tile, with its
+  comparison against the released tile (run record Functional ECO of the
+  STEP reset value).
+- ``make step-lane step-top``, the tile's new GDS and views and the top's
+  merged GDS, and ``make step-checks`` with the own checks on both.
+- The sign-off configurations ``dfe_lane_step`` and ``dfe_top_step``, and a
+  ``make signoff`` that runs all six configurations side by side.
+
+Not yet done, so 1.1 is not marked: one clean ``make signoff`` of all six
+configurations from an empty build, its ``--record``, and ``signoff run
+--release`` on each. The figures so far come from runs on the build of
+release 1.0's clean run (commit c55ced4), listed in the README.
+
+Weaknesses of 1.1:
+
+- The equivalence tool of the flow gave no verdict on the patched tile
+  (three jobs, each inconclusive), where it proves the released tile. The
+  proof rests on sign-off's equiv and rtl checks, which passed.
+- The patch copies whole cones, 142 cells and 19 hold buffers for 24
+  registers, where a cut at existing signals would need far fewer. The cut
+  that random signatures gave was wrong, since a decoded write is too rare
+  for random patterns; a cut needs a proof of each shared signal.
+- The patch's hold repair works on placement estimates with a 30 ps margin,
+  and sign-off judged the result.
+- The view check on the new tile views fails: the SS functional view is
+  optimistic against flat timing by up to 13.3 ps at 45 ``ring_in_data``
+  ports of the tiles, beyond the +6 ps bound. These are rclk paths with 8 ns
+  of period, and the cause is not found (``signoff/pending``).
+- The patch's cones take the raw reset ``drst_n`` through the test-mode
+  bypass, as synthesis built them, so the raw reset now also reaches the new
+  gates; flat timing reads +128.9 ps there (release 1.0's ECO +149.1 ps).
+- The three mutants that survive in release 1.0 survive on the patched copy
+  too (tile 92, top 30 and 97).
+- The top bench's noisy line reports the symbol error rate without judging
+  it. Its first run failed that rate on one lane (1.5e-3 against 1e-3), with
+  every tap settled, because that lane's untracked second reflection and the
+  noise exceed the eye (run record Function of the STEP reset value ECO).
+
 Release 1.0
 -----------
 

@@ -61,3 +61,9 @@ lane-route-6,2026-12-23,c55ced4,dfe_lane,GDS and whole sign-off in the clean mak
 top-route-18,2026-12-23,c55ced4,dfe_top,GDS and whole sign-off in the clean make signoff (SIGNOFF PASS; same DEF as top-route-14),138.9,0.0,5.0,,0,3797.9,44.93,28039
 eco-lane-6,2026-12-23,c55ced4,dfe_lane,ECO and whole sign-off in the clean make signoff (SIGNOFF PASS; frozen 0 changes),19.7,0.0,15.6,,0,3751.7,56.10,27761
 eco-top-5,2026-12-23,c55ced4,dfe_top,ECO and whole sign-off in the clean make signoff (SIGNOFF PASS; frozen 0 changes; cells ahead of the tiles' reset pins kept),54.9,0.0,5.0,,0,3797.9,44.93,28039
+step-lane-1,2026-12-23,2f6c25b,dfe_lane,STEP ECO (cut cones) and whole sign-off: routing FAIL (43 violations beside the new wires),,,,,43,,,
+step-lane-2,2026-12-23,4075bfe,dfe_lane,STEP ECO (cut cones) and whole sign-off: equiv rtl gatesim FAIL on 12 bits of value,19.7,0.0,15.9,,0,,,27770
+step-lane-3,2026-12-23,4075bfe+,dfe_lane,STEP ECO (whole cones) and whole sign-off: hold FAIL from ring_in_data,19.1,0.0,-157.2,,0,3759.2,,27867
+step-lane-4,2026-12-23,ab5dffc,dfe_lane,STEP ECO (whole cones and hold repair) and whole sign-off: all passed but record,19.2,0.0,15.8,,0,3760.9,,27886
+step-top-1,2026-12-23,8240cc1,dfe_top,top sign-off over step-lane-4: slew FAIL at u_laneN/scan_mode (0.468 ns),,,,,,,,28039
+step-lane-5,2026-12-23,77b4664,dfe_lane,STEP ECO (port buffer on scan_mode) and whole sign-off: all passed but record,19.2,0.0,15.8,,0,3761.0,,27887

@@ -31,6 +31,22 @@ dfe_lane_eco,setup_slack_ns,0.019706
 dfe_lane_eco,synth_cells,23360
 dfe_lane_eco,timed_endpoints,18924
 dfe_lane_eco,wire_length_um,142222
+dfe_lane_step,bench_cycles,28855
+dfe_lane_step,bench_latency_cycles,5
+dfe_lane_step,bench_symbols_per_cycle,25
+dfe_lane_step,cell_area_um2,3760.98
+dfe_lane_step,core_area_um2,6747.19
+dfe_lane_step,die_area_um2,7116.59
+dfe_lane_step,excepted_endpoints,2120
+dfe_lane_step,exceptions,8
+dfe_lane_step,hold_slack_ns,0.015843
+dfe_lane_step,max_delays_ns,0.941
+dfe_lane_step,period_ns,0.941
+dfe_lane_step,power_mw,15.0546
+dfe_lane_step,setup_slack_ns,0.01924
+dfe_lane_step,synth_cells,23434
+dfe_lane_step,timed_endpoints,18926
+dfe_lane_step,wire_length_um,143822
 dfe_top,bench_cycles,4562
 dfe_top,bench_latency_cycles,7
 dfe_top,bench_symbols_per_cycle,200

@@ -17,6 +17,35 @@ north, the front-end bus south and the FEC bus north, the ring west. Drawn by
 
 ## Status
 
+**Release 1.1 is in preparation and not yet marked.** It changes the reset
+value of STEP from 0xA888 to 0x9576, so that the floating taps settle without
+a register write, as a functional ECO on release 1.0's layouts
+([runs/step_eco.rst](runs/step_eco.rst), [runs/step_function.rst](runs/step_function.rst)).
+The tile after its leakage recovery gets new cones for the 24 registers
+whose reset value changes, placed beside them and routed with every other
+wire kept. The top's layout is unchanged and is signed off again over the
+tile's new views. The RTL and bench changes are patches in `eco/step`, so
+`make` still rebuilds release 1.0.
+
+Runs so far, on the build of release 1.0's clean run (commit c55ced4), with
+the patch as committed in 77b4664 ([runs/step_eco.rst](runs/step_eco.rst)):
+
+| Configuration or check | Run | Result |
+|---|---|---|
+| `dfe_lane_step` | step-lane-5, `signoff run --record` | SIGNOFF PASS, 28 checks; 162 cells added, 36 removed, 0 moved, 341 nets rerouted on M1 to M6; setup +19.2 ps, hold +15.8 ps, power 15.05 mW, leakage 0.0220 mW |
+| `dfe_top_step` | step-top-2 | running when this was committed: every check that had ended passed (frozen, equiv, rtl, electrical, slack, crossings, bench, gatesim, macros, lvs, routing, ir, mutants, among 20); step-top-1 over step-lane-4 had failed slew at `u_laneN/scan_mode`, which step-lane-5 mends |
+| Patch comparison with the released tile, STEP after reset (four-state) | `make step-eco-lane step-value`, with their bad cases | pass; STEP reads 0x9576 after reset, and the released tile fails with 0xA888 |
+| Tile view at SS | `make step-lane` | dclk minimum period 935.6 ps against the 941 ps clock (release 1.0's ECO view 938.6 ps) |
+| Flat timing of the hierarchy | `make step-checks` | pass: setup +8.8 ps at SS, hold +4.6 ps at FF, raw resets +128.9 ps, dclk 498.4 to 560.0 ps (skew 61.5 ps) |
+| Scan, four-state reset, Vt mix, layout check | `make step-checks` | pass on both levels; RVT 78.3% in the tile, 80.5% in the block |
+| View check on the new tile views | `make step-checks` | **fail**: the SS functional view is optimistic by up to 13.3 ps at 45 `ring_in_data` ports (bound +6 ps); listed in `signoff/pending` |
+| Patched copy's benches, mutants, coverage | `make step-function` | pass; the three survivors of release 1.0 survive |
+| Equivalence tool on the patched tile | `make step-equivalence` | inconclusive in three jobs (`tools/logs/equivalence.txt`); sign-off's equiv and rtl checks passed |
+
+Not yet run, so 1.1 is not marked: one clean `make signoff` of all six
+configurations from an empty build, with `--record`, and `signoff run
+--release` on each.
+
 **Release 1.0 is commit 8ea61f8**: the design of commit c55ced4 with the
 sign-off figures that its clean run recorded. On that run's build,
 `signoff run --release` then passed on all four configurations, with
@@ -88,9 +117,12 @@ Open:
 - Only flat timing bounds the raw resets from the block's ports to the
   tiles' synchronizers, since each level's constraints give them the whole
   941 ps from its own pins.
-- The reset value of STEP lets no floating tap settle on the lines that we
-  measured; software must write it (0x9576 on the testbench's line). The
-  RTL is frozen, so the fix is a later functional change.
+- In release 1.0 the reset value of STEP lets no floating tap settle on the
+  lines that we measured, so software must write it (0x9576 on the
+  testbench's line). Release 1.1 fixes it and is not yet signed off by a
+  clean run.
+- The flow's equivalence tool gave no verdict on the patched tile; sign-off's
+  equiv and rtl checks are its proof (release notes, Release 1.1).
 - Three drawn mutants survive (tile 92, top 30 and 97); we found no input
   sequence that shows any of them at a port.
 - The SRAMs have typical views only, and the bump map is an estimate, so
@@ -106,15 +138,18 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) on both levels, the tile's flow through global placement
+mutants, coverage) on both levels, the benches of release 1.1's patched
+copy, the tile's flow through global placement
 with its gates (unconstrained endpoint, unmatched constraint, illegal
 placement or macro, unconnected supply), the layout check and its failing
 case, the equivalence of the placed tile with the RTL, and the early sign-off
 of both levels, the top's on the routed tile's views.
 
-`make signoff` rebuilds and signs off everything, one whole sign-off at a
-time; the clean run took 198 minutes on this machine. Add `SIGNOFF_FLAGS=--record` to renew
-`runs/signoff.csv`.
+`make signoff` rebuilds and signs off everything, release 1.0's four
+configurations and release 1.1's two, with sign-offs side by side within
+15 cores; release 1.0's clean run, one sign-off at a time, took 198 minutes,
+and the new schedule has not yet run whole. Add `SIGNOFF_FLAGS=--record` to
+renew `runs/signoff.csv`.
 
 | Target | What it does |
 |---|---|
@@ -133,6 +168,10 @@ time; the clean run took 198 minutes on this machine. Add `SIGNOFF_FLAGS=--recor
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, closed and ECO, with a manifest |
 | `make cell-classes` | the routed levels' cells by class, and hold cells by endpoint group |
 | `make step-settle`, `ring-bench` | the STEP measurement and the ring's bad frames, on the reference model |
+| `make step-source`, `step-bench`, `step-settle-default` | release 1.1's patched copy of the sources, its bench runs, and the STEP sweep judging the new reset value |
+| `make step-eco-lane`, `step-lane`, `step-top` | release 1.1's patch on the routed tile, the tile's GDS and views, the top's merged GDS |
+| `make signoff-lane-step`, `signoff-top-step`, `step-checks` | release 1.1's sign-offs and own checks |
+| `make step-compare-fails`, `step-value`, `step-value-fails` | the patch against the released tile, and STEP after reset in the four-state run |
 | `make bump-sources` | the top's bump feed points for the drop analysis (`signoff/dfe_top.bumps.toml`) |
 | `make num-taps` | the tile synthesized for one, two and three floating taps |
 | `make pictures` | the small layout pictures under `doc/images/` |
