@@ -67,3 +67,4 @@ step-lane-3,2026-12-23,4075bfe+,dfe_lane,STEP ECO (whole cones) and whole sign-o
 step-lane-4,2026-12-23,ab5dffc,dfe_lane,STEP ECO (whole cones and hold repair) and whole sign-off: all passed but record,19.2,0.0,15.8,,0,3760.9,,27886
 step-top-1,2026-12-23,8240cc1,dfe_top,top sign-off over step-lane-4: slew FAIL at u_laneN/scan_mode (0.468 ns),,,,,,,,28039
 step-lane-5,2026-12-23,77b4664,dfe_lane,STEP ECO (port buffer on scan_mode) and whole sign-off: all passed but record,19.2,0.0,15.8,,0,3761.0,,27887
+step-top-2,2026-12-23,77b4664,dfe_top,top sign-off over step-lane-5: stopped before DRC power and goals; every check that ended passed,,,,,,,,28039

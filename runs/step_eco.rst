@@ -175,6 +175,7 @@ the new cones of ``value`` through their input buffers; the cause was not
 found and the miss stands in ``signoff/pending``.
 
 The whole sign-off of ``dfe_top_step`` over step-lane-5 (step-top-2) was
-still running when this record was written. The clean ``make signoff`` of
+stopped unfinished after 69 minutes, before its DRC, power and goals
+ended; every check that had ended passed, electrical among them. The clean ``make signoff`` of
 all six configurations from an empty build was not run, so release 1.1 is
 not marked. The equivalence tool's own proof is inconclusive (see Checks).

@@ -33,7 +33,7 @@ the patch as committed in 77b4664 ([runs/step_eco.rst](runs/step_eco.rst)):
 | Configuration or check | Run | Result |
 |---|---|---|
 | `dfe_lane_step` | step-lane-5, `signoff run --record` | SIGNOFF PASS, 28 checks; 162 cells added, 36 removed, 0 moved, 341 nets rerouted on M1 to M6; setup +19.2 ps, hold +15.8 ps, power 15.05 mW, leakage 0.0220 mW |
-| `dfe_top_step` | step-top-2 | running when this was committed: every check that had ended passed (frozen, equiv, rtl, electrical, slack, crossings, bench, gatesim, macros, lvs, routing, ir, mutants, among 20); step-top-1 over step-lane-4 had failed slew at `u_laneN/scan_mode`, which step-lane-5 mends |
+| `dfe_top_step` | step-top-2 | stopped unfinished after 69 minutes, before its DRC, power and goals ended, to land within the session; every check that had ended passed (frozen, equiv, rtl, electrical, slack, crossings, bench, gatesim, macros, lvs, routing, ir, mutants, among 20); step-top-1 over step-lane-4 had failed slew at `u_laneN/scan_mode`, which step-lane-5 mends |
 | Patch comparison with the released tile, STEP after reset (four-state) | `make step-eco-lane step-value`, with their bad cases | pass; STEP reads 0x9576 after reset, and the released tile fails with 0xA888 |
 | Tile view at SS | `make step-lane` | dclk minimum period 935.6 ps against the 941 ps clock (release 1.0's ECO view 938.6 ps) |
 | Flat timing of the hierarchy | `make step-checks` | pass: setup +8.8 ps at SS, hold +4.6 ps at FF, raw resets +128.9 ps, dclk 498.4 to 560.0 ps (skew 61.5 ps) |
