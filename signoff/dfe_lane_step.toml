@@ -35,8 +35,8 @@ reason = "the data cones of STEP's twelve changed bits, in value and in copy, ar
 # Goals at the patch's own figures, so that a later run of the patch that
 # costs more fails. The released ECO's figures are those of eco-lane-6.
 
-# Released 0.0217 mW. The new cones and hold buffers add about 0.12 uW
-# (eco/leakage.tcl), so 0.0220 mW at most.
+# Released 0.0217 mW. The new cones, their slew and hold buffers add about
+# 0.13 uW (eco/leakage.tcl), so 0.0220 mW at most.
 [[goal]]
 figure = "leakage_power_mw"
 max = 0.0220
@@ -47,11 +47,11 @@ figure = "power_mw"
 max = 15.08
 
 # Released 0, since the swaps added nothing. Here the 142 gates of the new
-# cones, which reach back to registers and ports, a buffer on scan_mode and
-# 19 hold buffers.
+# cones, which reach back to registers and ports, a buffer on scan_mode, 7
+# slew buffers and 19 hold buffers.
 [[goal]]
 figure = "cells_added"
-max = 162
+max = 169
 
 # Released 0. Here the 36 old gates that fed only the changed registers.
 [[goal]]
@@ -64,16 +64,16 @@ figure = "cells_moved"
 max = 0
 
 # Released 0, since the swaps changed no wire. Here the new and changed
-# nets, the removed ones, and 11 that the router moved to make way.
+# nets, the removed ones, and 10 that the router moved to make way.
 [[goal]]
 figure = "nets_rerouted"
-max = 341
+max = 347
 
-# Released 27,761. Here 36 fewer and 162 more.
+# Released 27,761. Here 36 fewer and 169 more.
 [[goal]]
 figure = "placed_cells"
-min = 27887
-max = 27887
+min = 27894
+max = 27894
 
 [[mode]]
 name = "func"

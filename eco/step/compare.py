@@ -98,7 +98,7 @@ def main():
     fill_removed, fill_added = set(), set()
     for line in open(args.placement):
         words = line.split()
-        if words[0] == 'hold_added':
+        if words[0] in ('hold_added', 'slew_added'):
             listed_added.add(words[1])
         elif words[0] == 'fill_removed':
             fill_removed.add(words[1])

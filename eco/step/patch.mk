@@ -45,13 +45,16 @@ STEP_PATCH_OUT := $(STEP_LANE)/patch
 # Hold margin of the new cones' repair, on placement estimates: the paths
 # from ring_in_data need 200 ps of rclk hold uncertainty at FF
 STEP_HOLD_MARGIN_PS ?= 30
+# Share of the library's slew limit that the new cones' nets keep free, in
+# percent, at SS (eco/step/patch.tcl, section Slew and hold of the new cones)
+STEP_SLEW_MARGIN ?= 50
 STEP_LAYOUT_ENV = STEP_LEFS="$(STEP_LEFS)"
 
 .PHONY: step-eco-lane
 step-eco-lane: $(STEP_LANE)/final.def $(STEP_LANE)/slack.txt
 
 $(STEP_LANE)/eco.stamp: $(STEP_LANE)/synth/synth.v FORCE
-	$(call update_stamp,$(STEP_ECO_INPUTS),dfe_lane step $(STEP_START_DEF))
+	$(call update_stamp,$(STEP_ECO_INPUTS),dfe_lane step $(STEP_START_DEF) $(STEP_HOLD_MARGIN_PS) $(STEP_SLEW_MARGIN))
 
 $(STEP_LANE)/final.def: $(STEP_LANE)/eco.stamp
 	@rm -rf $(STEP_PATCH_OUT) $@ && mkdir -p $(STEP_PATCH_OUT)
@@ -61,6 +64,7 @@ $(STEP_LANE)/final.def: $(STEP_LANE)/eco.stamp
 	  STEP_EDITS=$(abspath $(STEP_PATCH_OUT)/edits.tcl) STEP_SET_RC=$(STEP_PDK)/setRC.tcl \
 	  STEP_HOLD_LIBS="$(call eco_libs,FF)" STEP_HOLD_SDC=$(abspath constraints/dfe_lane_func.sdc) \
 	  STEP_HOLD_MARGIN_PS=$(STEP_HOLD_MARGIN_PS) \
+	  STEP_SLEW_LIBS="$(call eco_libs,SS)" STEP_SLEW_MARGIN=$(STEP_SLEW_MARGIN) \
 	  $(STEP_PIN) $(PNR_EXE) -no_init -threads $(STEP_THREADS) -exit eco/step/patch.tcl > $(STEP_PATCH_OUT)/patch.log 2>&1 \
 	  || { tail -20 $(STEP_PATCH_OUT)/patch.log; exit 1; }
 	python3 eco/step/splice.py --patched $(STEP_PATCH_OUT)/patched.def --scratch $(STEP_PATCH_OUT)/scratch.def \

@@ -107,32 +107,97 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Hold of the new cones
+# Slew and hold of the new cones
+# The patched synthesis has had no electrical repair, and one of its
+# inverters, on scan_mode's decode, drove 27 loads with the tile's worst
+# slew (276 ps at SS). The router's timing takes a net that a mode holds
+# constant as having no slew, so the tile's views left that slew out, while
+# flat timing counts it into every gate that the net feeds, and the views
+# came out up to 13 ps optimistic at ring_in_data. So the new cones' nets are
+# first repaired for slew at SS with no case analysis, to a share of the
+# library's limit (STEP_SLEW_MARGIN percent kept free), with the cells that
+# the tile's flow uses for it.
+#
 # The old cones' hold buffers on their inputs go with them, so the new cones
-# are repaired for hold at FF in the functional mode, on placement
-# estimates, with every other cell and net held. The repair's buffers join
-# the patch.
+# are then repaired for hold at FF in the functional mode, on placement
+# estimates. Both repairs hold every other cell and net, and their buffers
+# join the patch.
 set ::hold_cells {}
+set ::slew_cells {}
+set ::resized {}
 if {[info exists ::env(STEP_HOLD_LIBS)]} {
   set original {}
-  foreach inst [$block getInsts] { dict set original [$inst getName] 1 }
-  foreach lib $::env(STEP_HOLD_LIBS) { read_liberty $lib }
+  foreach inst [$block getInsts] { dict set original [$inst getName] [[$inst getMaster] getName] }
+  define_corners SS FF
+  foreach lib $::env(STEP_SLEW_LIBS) { read_liberty -corner SS $lib }
+  foreach lib $::env(STEP_HOLD_LIBS) { read_liberty -corner FF $lib }
   source $::env(STEP_SET_RC)
+  estimate_parasitics -placement
+
+  proc step_new_cells {original} {
+    set found {}
+    foreach inst [$::block getInsts] {
+      if {![dict exists $original [$inst getName]]} { lappend found [$inst getName] }
+    }
+    return $found
+  }
+  proc step_hold_nets {} {
+    set touchable {}
+    foreach name $::new_nets { dict set touchable $name 1 }
+    foreach inst [$::block getInsts] {
+      if {[lsearch -exact $::new_cells [$inst getName]] < 0} { $inst setDoNotTouch 1 }
+    }
+    foreach net [$::block getNets] {
+      if {![$net isSpecial] && ![dict exists $touchable [$net getName]]} { $net setDoNotTouch 1 }
+    }
+  }
+  proc step_free_nets {original} {
+    foreach inst [$::block getInsts] {
+      $inst setDoNotTouch 0
+      if {![dict exists $original [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net != "NULL" && ![$net isSpecial]} { lappend ::reroute [$net getName] }
+        }
+      }
+    }
+    foreach net [$::block getNets] { $net setDoNotTouch 0 }
+    set ::reroute [lsort -unique $::reroute]
+  }
+
+  # The slew repair takes the cells that the tile's flow takes, without
+  # SLVT, which the leakage recovery had swapped out where slack allowed
+  step_hold_nets
+  set barred [get_lib_cells -quiet {*/*x1p*_ASAP7* */*xp*_ASAP7* */SDF* */ICG* */DFFHQx4* */*_ASAP7_75t_SL}]
+  set_dont_use $barred
+  repair_design -slew_margin $::env(STEP_SLEW_MARGIN)
+  unset_dont_use $barred
+  set ::slew_cells [step_new_cells $original]
+  foreach name $::new_cells {
+    set master [[[step_inst $name] getMaster] getName]
+    if {[dict get $original $name] ne $master} { lappend ::resized "$name [dict get $original $name] $master" }
+  }
+  step_free_nets $original
+  foreach name $::slew_cells {
+    foreach iterm [[step_inst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} { lappend ::new_nets [$net getName] }
+    }
+  }
+  set ::new_nets [lsort -unique $::new_nets]
+  set ::new_cells [concat $::new_cells $::slew_cells]
+  foreach name $::slew_cells { dict set original $name [[[step_inst $name] getMaster] getName] }
+  puts "step-eco: [llength $::slew_cells] slew buffers added, [llength $::resized] new cells resized"
+  detailed_placement
+  estimate_parasitics -placement
+
   set ::clock_tree_built 1
   read_sdc $::env(STEP_HOLD_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-
   # Only the new cones' own nets take buffers, so that no pin of an old
   # cell moves
-  set touchable {}
-  foreach name $::new_nets { dict set touchable $name 1 }
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $::new_cells [$inst getName]] < 0} { $inst setDoNotTouch 1 }
-  }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $touchable [$net getName]]} { $net setDoNotTouch 1 }
-  }
+  step_hold_nets
   puts "step-eco: worst hold before repair [format %.1f [worst_slack -min]] ps"
   repair_timing -hold -hold_margin $::env(STEP_HOLD_MARGIN_PS)
   puts "step-eco: worst hold after repair [format %.1f [worst_slack -min]] ps"
@@ -202,6 +267,9 @@ puts "step-eco: fill kept $refilled, gave way [llength $given_way]"
 set report [open $out/placement.txt w]
 puts $report "cells_added [llength $::new_cells]"
 puts $report "cells_removed [llength $::removed_cells]"
+puts $report "slew_buffers_added [llength $::slew_cells]"
+foreach name $::slew_cells { puts $report "slew_added $name [[[step_inst $name] getMaster] getName]" }
+foreach line $::resized { puts $report "resized $line" }
 puts $report "hold_buffers_added [llength $::hold_cells]"
 foreach name $::hold_cells { puts $report "hold_added $name [[[step_inst $name] getMaster] getName]" }
 foreach line $moved { puts $report "placed $line" }
