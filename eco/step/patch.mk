@@ -46,8 +46,9 @@ STEP_PATCH_OUT := $(STEP_LANE)/patch
 # from ring_in_data need 200 ps of rclk hold uncertainty at FF
 STEP_HOLD_MARGIN_PS ?= 30
 # Share of the library's slew limit that the new cones' nets keep free, in
-# percent, at SS (eco/step/patch.tcl, section Slew and hold of the new cones)
-STEP_SLEW_MARGIN ?= 50
+# percent, at SS (eco/step/patch.tcl, section Slew and hold of the new cones):
+# at 50 the view check read +5.3 ps of its +6 ps bound, at 70 +1.8 ps
+STEP_SLEW_MARGIN ?= 70
 STEP_LAYOUT_ENV = STEP_LEFS="$(STEP_LEFS)"
 
 .PHONY: step-eco-lane
