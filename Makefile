@@ -294,9 +294,11 @@ signoff-top-step: step-top
 #
 # The cores of the sign-offs that can run together add up to 15 at most:
 # the tile's 7 beside the top's layout, the top's 8 beside the tile ECOs' 4
-# and 3, and the two top ECOs' 7 each. The tile ECO's sign-off also waits
-# for the routed checks, for their cores alone. The layouts keep release
-# 1.0's cores, so that they come out as released.
+# and 3, and then each top ECO's 9. The tile ECO's sign-off also waits for
+# the routed checks, for their cores alone. The top's three sign-offs run
+# one after the other: two of them side by side, beside the ECO checks, ran
+# out of the machine's 47 GB, and the kernel killed one. The layouts keep
+# release 1.0's cores, so that they come out as released.
 #
 # A sign-off or ECO takes the layout that an earlier stage made: -o keeps its
 # make from checking that layout's stamps while another stage may write them.
@@ -330,7 +332,7 @@ signoff:
 	  after tile-eco; \
 	  step top-eco $$make eco-top -o eco-lane; \
 	  after tile-eco-signoff; \
-	  step top-eco-signoff $$make signoff-top-eco SIGNOFF_CORES=7 -o eco-top ) & \
+	  step top-eco-signoff $$make signoff-top-eco SIGNOFF_CORES=9 -o eco-top ) & \
 	( after tile-signoff; \
 	  step tile-eco $$make eco-lane; \
 	  after routed-checks; \
@@ -341,8 +343,8 @@ signoff:
 	  step tile-step-signoff $$make signoff-lane-step SIGNOFF_CORES=3 -o step-lane ) & \
 	( after top-eco step-lane; \
 	  step step-top $$make step-top; \
-	  after tile-step-signoff; \
-	  step top-step-signoff $$make signoff-top-step SIGNOFF_CORES=7 -o step-top ) & \
+	  after tile-step-signoff top-eco-signoff; \
+	  step top-step-signoff $$make signoff-top-step SIGNOFF_CORES=9 -o step-top ) & \
 	( after top-eco; \
 	  step eco-checks $$make eco-checks; \
 	  step handoff $$make handoff; \
