@@ -27,29 +27,44 @@ It adds:
 - The sign-off configurations ``dfe_lane_step`` and ``dfe_top_step``, and a
   ``make signoff`` that runs all six configurations side by side.
 
-Not yet done, so 1.1 is not marked: one clean ``make signoff`` of all six
-configurations from an empty build, its ``--record``, and ``signoff run
---release`` on each. The figures so far come from runs on the build of
-release 1.0's clean run (commit c55ced4), listed in the README.
+It also adds the slew repair of the new cones' nets (``STEP_SLEW_MARGIN``),
+which brought the tile's new views within the view check.
+
+Not yet done, so 1.1 is not marked: the clean ``make signoff`` of commit
+35a0373 from an empty build passed every step but one, the sign-off of
+``dfe_top_eco``, which the kernel killed when the machine ran out of memory
+(run record Clean sign-off of release 1.1). ``dfe_lane_step`` and
+``dfe_top_step`` passed there (SIGNOFF PASS, 27 and 29 checks), and release
+1.0's other three configurations gave release 1.0's figures. On the same
+build afterwards, ``dfe_top_eco``'s sign-off passed (29 checks) and
+``signoff run --release`` passed on ``dfe_lane_step`` (29 checks) and
+``dfe_top_step`` (31 checks);
+these reruns do not make a clean run. Commit 7f37478 runs the top's
+sign-offs one after the other, and has not run whole.
 
 Weaknesses of 1.1:
 
 - The equivalence tool of the flow gave no verdict on the patched tile
   (three jobs, each inconclusive), where it proves the released tile. The
   proof rests on sign-off's equiv and rtl checks, which passed.
-- The patch copies whole cones, 142 cells and 19 hold buffers for 24
-  registers, where a cut at existing signals would need far fewer. The cut
+- The patch copies whole cones, 142 cells with 7 slew and 19 hold buffers
+  for 24 registers, where a cut at existing signals would need far fewer. The cut
   that random signatures gave was wrong, since a decoded write is too rare
   for random patterns; a cut needs a proof of each shared signal.
-- The patch's hold repair works on placement estimates with a 30 ps margin,
-  and sign-off judged the result.
-- The view check on the new tile views fails: the SS functional view is
-  optimistic against flat timing by up to 13.3 ps at 45 ``ring_in_data``
-  ports of the tiles, beyond the +6 ps bound. These are rclk paths with 8 ns
-  of period, and the cause is not found (``signoff/pending``).
+- The patch's slew and hold repairs work on placement estimates (hold with
+  a 30 ps margin), and sign-off judged the result.
+- ``make signoff`` has not passed whole on this machine: with two top
+  sign-offs side by side it ran out of memory. Its schedule now runs them
+  one at a time, untried.
+- The router's timing, which writes the tile's views, takes a net that a
+  mode holds constant as having no slew; flat timing (sta) counts that slew
+  into every gate the net feeds. The patch's nets are now repaired for slew
+  so that the view check passes (at most +1.9 ps on the tile), but an old
+  net held by the mode keeps its slew (236 ps at SS on one that three new
+  cells share), and the views leave it out.
 - The patch's cones take the raw reset ``drst_n`` through the test-mode
   bypass, as synthesis built them, so the raw reset now also reaches the new
-  gates; flat timing reads +128.9 ps there (release 1.0's ECO +149.1 ps).
+  gates; flat timing reads +132.3 ps there (release 1.0's ECO +149.1 ps).
 - The three mutants that survive in release 1.0 survive on the patched copy
   too (tile 92, top 30 and 97).
 - The top bench's noisy line reports the symbol error rate without judging

@@ -68,3 +68,13 @@ step-lane-4,2026-12-23,ab5dffc,dfe_lane,STEP ECO (whole cones and hold repair) a
 step-top-1,2026-12-23,8240cc1,dfe_top,top sign-off over step-lane-4: slew FAIL at u_laneN/scan_mode (0.468 ns),,,,,,,,28039
 step-lane-5,2026-12-23,77b4664,dfe_lane,STEP ECO (port buffer on scan_mode) and whole sign-off: all passed but record,19.2,0.0,15.8,,0,3761.0,,27887
 step-top-2,2026-12-23,77b4664,dfe_top,top sign-off over step-lane-5: stopped before DRC power and goals; every check that ended passed,,,,,,,,28039
+step-lane-5r,2026-12-23,db99576,dfe_lane,STEP ECO rebuilt from an empty build (stopped clean run): view check FAIL +13.3 ps at 45 ring_in_data ports,,,,,,,,27887
+step-lane-6,2026-12-23,db99576+,dfe_lane,STEP ECO with slew repair (50% free; SLVT allowed): trial; took INVxp33 and HB1 in SLVT,,,,,,,,
+step-lane-7,2026-12-23,e01d456,dfe_lane,STEP ECO with slew repair (50% free; no SLVT): view check +5.3 ps (bound +6),,,,,,,,27888
+step-lane-8,2026-12-23,35a0373,dfe_lane,STEP ECO with slew repair (70% free; no SLVT): view check +1.8 ps,,,,,,,,27894
+lane-route-7,2026-12-23,35a0373,dfe_lane,GDS and whole sign-off in the clean make signoff (SIGNOFF PASS; figures as lane-route-6),24.5,0.0,15.6,,0,3751.7,56.10,27761
+top-route-19,2026-12-23,35a0373,dfe_top,GDS and whole sign-off in the clean make signoff (SIGNOFF PASS; figures as top-route-18),138.9,0.0,5.0,,0,3797.9,44.93,28039
+eco-lane-7,2026-12-23,35a0373,dfe_lane,ECO and whole sign-off in the clean make signoff (SIGNOFF PASS; figures as eco-lane-6),19.7,0.0,15.6,,0,3751.7,56.10,27761
+eco-top-6,2026-12-23,35a0373,dfe_top,ECO and whole sign-off in the clean make signoff: sign-off killed by the kernel (out of memory) after 6 minutes,,,,,,,,28039
+step-lane-9,2026-12-23,35a0373,dfe_lane,STEP ECO and whole sign-off in the clean make signoff (SIGNOFF PASS; 169 added 36 removed 347 nets rerouted),19.4,0.0,16.0,,0,3761.6,,27894
+step-top-3,2026-12-23,35a0373,dfe_top,top sign-off over step-lane-9 in the clean make signoff (SIGNOFF PASS),54.9,0.0,5.0,,0,3797.9,44.93,28039

@@ -34,19 +34,19 @@ dfe_lane_eco,wire_length_um,142222
 dfe_lane_step,bench_cycles,28855
 dfe_lane_step,bench_latency_cycles,5
 dfe_lane_step,bench_symbols_per_cycle,25
-dfe_lane_step,cell_area_um2,3760.98
+dfe_lane_step,cell_area_um2,3761.6
 dfe_lane_step,core_area_um2,6747.19
 dfe_lane_step,die_area_um2,7116.59
 dfe_lane_step,excepted_endpoints,2120
 dfe_lane_step,exceptions,8
-dfe_lane_step,hold_slack_ns,0.015843
+dfe_lane_step,hold_slack_ns,0.015974
 dfe_lane_step,max_delays_ns,0.941
 dfe_lane_step,period_ns,0.941
-dfe_lane_step,power_mw,15.0546
-dfe_lane_step,setup_slack_ns,0.01924
+dfe_lane_step,power_mw,15.0542
+dfe_lane_step,setup_slack_ns,0.019377
 dfe_lane_step,synth_cells,23434
 dfe_lane_step,timed_endpoints,18926
-dfe_lane_step,wire_length_um,143822
+dfe_lane_step,wire_length_um,143825
 dfe_top,bench_cycles,4562
 dfe_top,bench_latency_cycles,7
 dfe_top,bench_symbols_per_cycle,200
@@ -79,3 +79,19 @@ dfe_top_eco,setup_slack_ns,0.05493
 dfe_top_eco,synth_cells,11877
 dfe_top_eco,timed_endpoints,24964
 dfe_top_eco,wire_length_um,615188
+dfe_top_step,bench_cycles,4562
+dfe_top_step,bench_latency_cycles,7
+dfe_top_step,bench_symbols_per_cycle,200
+dfe_top_step,cell_area_um2,3797.9
+dfe_top_step,core_area_um2,148268
+dfe_top_step,die_area_um2,152057
+dfe_top_step,excepted_endpoints,2158
+dfe_top_step,exceptions,9
+dfe_top_step,hold_slack_ns,0.004956
+dfe_top_step,max_delays_ns,0.941
+dfe_top_step,period_ns,0.941
+dfe_top_step,power_mw,161.185
+dfe_top_step,setup_slack_ns,0.05493
+dfe_top_step,synth_cells,11877
+dfe_top_step,timed_endpoints,24964
+dfe_top_step,wire_length_um,615188

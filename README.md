@@ -22,29 +22,38 @@ value of STEP from 0xA888 to 0x9576, so that the floating taps settle without
 a register write, as a functional ECO on release 1.0's layouts
 ([runs/step_eco.rst](runs/step_eco.rst), [runs/step_function.rst](runs/step_function.rst)).
 The tile after its leakage recovery gets new cones for the 24 registers
-whose reset value changes, placed beside them and routed with every other
-wire kept. The top's layout is unchanged and is signed off again over the
-tile's new views. The RTL and bench changes are patches in `eco/step`, so
-`make` still rebuilds release 1.0.
+whose reset value changes, placed beside them, repaired for slew and hold,
+and routed with every other wire kept. The top's layout is unchanged and is
+signed off again over the tile's new views. The RTL and bench changes are
+patches in `eco/step`, so `make` still rebuilds release 1.0.
 
-Runs so far, on the build of release 1.0's clean run (commit c55ced4), with
-the patch as committed in 77b4664 ([runs/step_eco.rst](runs/step_eco.rst)):
+The clean `make signoff SIGNOFF_FLAGS=--record` of commit 35a0373, from an
+empty build, did not pass: every step passed except the sign-off of
+`dfe_top_eco`, which the kernel killed when two top sign-offs and the ECO
+checks together ran out of the machine's 47 GB
+([runs/clean_signoff_1_1.rst](runs/clean_signoff_1_1.rst)). Commit 7f37478
+runs the top's sign-offs one after the other; that schedule has not run
+whole. Figures from that run (step-lane-9, step-top-3):
 
-| Configuration or check | Run | Result |
-|---|---|---|
-| `dfe_lane_step` | step-lane-5, `signoff run --record` | SIGNOFF PASS, 28 checks; 162 cells added, 36 removed, 0 moved, 341 nets rerouted on M1 to M6; setup +19.2 ps, hold +15.8 ps, power 15.05 mW, leakage 0.0220 mW |
-| `dfe_top_step` | step-top-2 | stopped unfinished after 69 minutes, before its DRC, power and goals ended, to land within the session; every check that had ended passed (frozen, equiv, rtl, electrical, slack, crossings, bench, gatesim, macros, lvs, routing, ir, mutants, among 20); step-top-1 over step-lane-4 had failed slew at `u_laneN/scan_mode`, which step-lane-5 mends |
-| Patch comparison with the released tile, STEP after reset (four-state) | `make step-eco-lane step-value`, with their bad cases | pass; STEP reads 0x9576 after reset, and the released tile fails with 0xA888 |
-| Tile view at SS | `make step-lane` | dclk minimum period 935.6 ps against the 941 ps clock (release 1.0's ECO view 938.6 ps) |
-| Flat timing of the hierarchy | `make step-checks` | pass: setup +8.8 ps at SS, hold +4.6 ps at FF, raw resets +128.9 ps, dclk 498.4 to 560.0 ps (skew 61.5 ps) |
-| Scan, four-state reset, Vt mix, layout check | `make step-checks` | pass on both levels; RVT 78.3% in the tile, 80.5% in the block |
-| View check on the new tile views | `make step-checks` | **fail**: the SS functional view is optimistic by up to 13.3 ps at 45 `ring_in_data` ports (bound +6 ps); listed in `signoff/pending` |
-| Patched copy's benches, mutants, coverage | `make step-function` | pass; the three survivors of release 1.0 survive |
-| Equivalence tool on the patched tile | `make step-equivalence` | inconclusive in three jobs (`tools/logs/equivalence.txt`); sign-off's equiv and rtl checks passed |
+| Configuration or check | Result |
+|---|---|
+| `dfe_lane`, `dfe_top`, `dfe_lane_eco` | SIGNOFF PASS (26, 28, 27 checks), figures equal to release 1.0's |
+| `dfe_top_eco` | killed after 6 minutes (out of memory); every check that had ended passed. Run again on the same build afterwards: SIGNOFF PASS, 29 checks, figures equal to release 1.0's (not a clean run) |
+| `dfe_lane_step` | SIGNOFF PASS, 27 checks: 169 cells added, 36 removed, 0 moved, 347 nets rerouted on M1 to M6; setup +19.4 ps, hold +16.0 ps, power 15.05 mW, leakage 0.0220 mW |
+| `dfe_top_step` | SIGNOFF PASS, 29 checks: setup +54.9 ps, hold +5.0 ps, power 161.19 mW, leakage 0.532 mW |
+| Flat timing of the hierarchy | pass: setup +8.8 ps at SS, hold +3.0 ps at FF, raw reset +132.3 ps, dclk 498.4 to 560.0 ps (skew 61.5 ps) |
+| View check on the new tile views and the top's, SS and FF, both modes | pass: at most +1.9 ps optimistic on the tile, +4.5 ps on the top (bound +6 ps) |
+| Scan, four-state reset, Vt mix, layout check, STEP after reset | pass on both levels; STEP reads 0x9576 after each reset, and the released tile fails with 0xA888; RVT 78.3% in the tile, 80.5% in the block |
+| `signoff run --release` on `dfe_lane_step` and `dfe_top_step`, on that build afterwards | SIGNOFF PASS, 29 and 31 checks (lock and record among them); not a clean run |
+| Tile view at SS | dclk minimum period 935.6 ps against the 941 ps clock (release 1.0's ECO view 938.6 ps) |
+| Equivalence tool on the patched tile | inconclusive in three jobs on step-lane-5 (`tools/logs/equivalence.txt`), not run on step-lane-9; sign-off's equiv and rtl checks passed |
 
-Not yet run, so 1.1 is not marked: one clean `make signoff` of all six
-configurations from an empty build, with `--record`, and `signoff run
---release` on each.
+The view check had failed on the patch before its slew repair (+13.3 ps at
+45 `ring_in_data` ports): an inverter of the patched synthesis drove 26
+loads at 276 ps, and the router's timing, which writes the views, takes a
+net that the mode holds constant as having no slew, where flat timing
+counts it. Not yet done, so 1.1 is not marked: one clean `make signoff` that
+passes every step, and `signoff run --release` on each configuration.
 
 **Release 1.0 is commit 8ea61f8**: the design of commit c55ced4 with the
 sign-off figures that its clean run recorded. On that run's build,
@@ -119,8 +128,8 @@ Open:
   941 ps from its own pins.
 - In release 1.0 the reset value of STEP lets no floating tap settle on the
   lines that we measured, so software must write it (0x9576 on the
-  testbench's line). Release 1.1 fixes it and is not yet signed off by a
-  clean run.
+  testbench's line). Release 1.1 fixes it; its clean run did not pass (one
+  sign-off killed for memory), so it is not marked.
 - The flow's equivalence tool gave no verdict on the patched tile; sign-off's
   equiv and rtl checks are its proof (release notes, Release 1.1).
 - Three drawn mutants survive (tile 92, top 30 and 97); we found no input
@@ -147,9 +156,12 @@ of both levels, the top's on the routed tile's views.
 
 `make signoff` rebuilds and signs off everything, release 1.0's four
 configurations and release 1.1's two, with sign-offs side by side within
-15 cores; release 1.0's clean run, one sign-off at a time, took 198 minutes,
-and the new schedule has not yet run whole. Add `SIGNOFF_FLAGS=--record` to
-renew `runs/signoff.csv`.
+15 cores and one top sign-off at a time. Release 1.0's clean run, one
+sign-off at a time, took 198 minutes. The clean run of 35a0373 took 133
+minutes with two top sign-offs side by side, and the kernel killed one of
+them for memory; the schedule of 7f37478 has not yet run whole, and by that
+run's step times would take about 185 minutes. Add `SIGNOFF_FLAGS=--record`
+to renew `runs/signoff.csv`.
 
 | Target | What it does |
 |---|---|
