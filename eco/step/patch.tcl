@@ -109,7 +109,7 @@ detailed_placement
 
 # Slew and hold of the new cones
 # The patched synthesis has had no electrical repair, and one of its
-# inverters, on scan_mode's decode, drove 27 loads with the tile's worst
+# inverters, on scan_mode's decode, drove 26 loads with the tile's worst
 # slew (276 ps at SS). The router's timing takes a net that a mode holds
 # constant as having no slew, so the tile's views left that slew out, while
 # flat timing counts it into every gate that the net feeds, and the views
