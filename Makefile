@@ -347,8 +347,8 @@ signoff:
 	  step top-step-signoff $$make signoff-top-step SIGNOFF_CORES=9 -o step-top ) & \
 	( after top-eco; \
 	  step eco-checks $$make eco-checks; \
-	  step handoff $$make handoff; \
 	  after step-top; \
+	  step handoff $$make handoff; \
 	  step step-checks $$make step-checks; \
 	  step patch-checks $$make step-value step-value-fails step-compare-fails -o $(STEP_LANE_DIR)/final.def ) & \
 	wait; \

@@ -189,9 +189,11 @@ keeps its node busy for about six rclk cycles. The frame format, the register
 map and the cases of bad hop counts are in the Larimar-DFE interface, section
 The ring.
 
-Software must write STEP before it relies on the floating taps, because with
-its reset value no tap settles on the lines that we measured (Larimar-DFE
-specification, section Adaptation).
+In release 1.0, software must write STEP before it relies on the floating
+taps, because with its reset value (0xA888) no tap settles on the lines that
+we measured. Release 1.1 resets STEP to 0x9576, with which the taps settled
+on every line of the measurement, and software may still write STEP to tune
+the steps (Larimar-DFE specification, section Adaptation).
 
 Test mode and scan
 ------------------
@@ -226,12 +228,13 @@ inversion, which the signature register needs.
 Views and how to rebuild them
 -----------------------------
 
-``make handoff`` builds the views of both levels, for the closed design and
-for the leakage-recovery ECO, under ``build/handoff/LEVEL/DESIGN``, where
-LEVEL is ``dfe_lane`` or ``dfe_top`` and DESIGN is ``closed`` or ``eco``.
-It reads the routed layouts where the flow leaves them, never runs the flow,
-and stops with the name of every input that is missing. Both designs take
-about a minute on two cores and come to 48 files and about 930 MB.
+``make handoff`` builds the views of both levels, for the closed design,
+for the leakage-recovery ECO and for release 1.1's STEP reset value ECO,
+under ``build/handoff/LEVEL/DESIGN``, where LEVEL is ``dfe_lane`` or
+``dfe_top`` and DESIGN is ``closed``, ``eco`` or ``step``. It reads the
+routed layouts where the flow leaves them, never runs the flow, and stops
+with the name of every input that is missing. The closed and ECO designs
+take about a minute on two cores and come to 48 files and about 930 MB.
 
 =============================== ==================================================================
 File                            Contents
@@ -268,8 +271,9 @@ latency, with the same numbers.
 
 The variables name the inputs, so a hand-off can be built from other folders
 (``HANDOFF_LANE_CLOSED``, ``HANDOFF_TOP_CLOSED``, ``HANDOFF_LANE_ECO``,
-``HANDOFF_TOP_ECO``, and ``HANDOFF_OUT`` for the result). ``HANDOFF_DESIGNS``
-picks ``closed``, ``eco`` or both, and ``HANDOFF_LANE_MODES`` and
+``HANDOFF_TOP_ECO``, ``HANDOFF_LANE_STEP``, ``HANDOFF_TOP_STEP``, and
+``HANDOFF_OUT`` for the result). ``HANDOFF_DESIGNS`` picks any of
+``closed``, ``eco`` and ``step`` (all three by default), and ``HANDOFF_LANE_MODES`` and
 ``HANDOFF_TOP_MODES`` the modes of the timing models (both by default).
 ``make handoff-fails`` shows that a hand-off without a tile's layout stops.
 
@@ -314,6 +318,28 @@ names under ``build/eco``. The top's ECO timing models and abstract are
 written by ``make handoff-eco-top-views`` from the ECO top's DEF and SPEF
 and the ECO tile's models, one corner a session, in the same way as the
 closed top's. ``make handoff`` runs it when any of them is missing.
+
+STEP reset value ECO (release 1.1)
+----------------------------------
+
+Release 1.1 changes STEP's reset value by a functional ECO on the tile after
+its leakage recovery: new cones for the 24 registers whose reset value
+changes (the rclk register and its dclk copy), 169 cells added and 36
+removed beside those registers, 347 nets rerouted on M1 to M6, with every
+other cell, wire, the clock tree and the pins kept (run record Functional
+ECO of the STEP reset value). The top's own layout and netlist are those of
+release 1.0's ECO.
+
+For the chip, the tile's outline, pins and LEF stay as released, and the
+tile's GDS, netlists, SPEF and Liberty models are replaced; the top's GDS
+is merged again over the new tile, and its Liberty models are written again
+over the tile's new models, one corner a session. The tile's functional
+model at SS gives dclk a minimum period of 935.6 ps against the 941 ps
+clock. ``make step-lane`` and ``make step-top`` write these files under
+``build/step``, and ``make handoff`` copies them to the hand-off under
+DESIGN ``step``. The ECO has its own sign-off configurations,
+``dfe_lane_step`` and ``dfe_top_step``, with a ``[frozen]`` table against
+release 1.0's ECO layouts.
 
 Open items
 ----------

@@ -1,5 +1,5 @@
-# Hand-off views of both levels, for the closed design and its ECO, and a
-# manifest of every file
+# Hand-off views of both levels, for the closed design, its leakage-recovery
+# ECO and release 1.1's STEP reset value ECO, and a manifest of every file
 #
 #   make handoff | handoff-eco-top-views | handoff-fails
 #
@@ -25,6 +25,10 @@ HANDOFF_TOP_CLOSED ?= build/flow_top/dfe_top
 HANDOFF_LANE_ECO ?= build/eco/dfe_lane
 HANDOFF_TOP_ECO ?= build/eco/dfe_top
 HANDOFF_TOP_ECO_VIEWS ?= $(HANDOFF_TOP_ECO)/views
+# Release 1.1's STEP reset value ECO: the patched tile and the top over it,
+# with the views that make step-lane and step-top write
+HANDOFF_LANE_STEP ?= build/step/dfe_lane
+HANDOFF_TOP_STEP ?= build/step/dfe_top
 HANDOFF_TOP_VIEW_SDC ?= constraints/dfe_top_func.sdc
 HANDOFF_TOP_SHIFT_VIEW_SDC ?= constraints/dfe_top_shift.sdc
 
@@ -32,7 +36,7 @@ HANDOFF_TOP_SHIFT_VIEW_SDC ?= constraints/dfe_top_shift.sdc
 # A mode's Liberty views are named LEVEL_MODE_CORNER.lib, except the
 # functional ones (LEVEL_CORNER.lib). Both levels hand off both modes, whose
 # views differ at the ring and reset pins.
-HANDOFF_DESIGNS ?= closed eco
+HANDOFF_DESIGNS ?= closed eco step
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_LANE_MODES ?= func shift
 HANDOFF_TOP_MODES ?= func shift
@@ -46,6 +50,10 @@ handoff_views_dfe_lane_closed = $(HANDOFF_LANE_CLOSED)/views
 handoff_views_dfe_top_closed = $(HANDOFF_TOP_CLOSED)/views
 handoff_views_dfe_lane_eco = $(HANDOFF_LANE_ECO)/views
 handoff_views_dfe_top_eco = $(HANDOFF_TOP_ECO_VIEWS)
+handoff_source_dfe_lane_step = $(HANDOFF_LANE_STEP)
+handoff_source_dfe_top_step = $(HANDOFF_TOP_STEP)
+handoff_views_dfe_lane_step = $(HANDOFF_LANE_STEP)/views
+handoff_views_dfe_top_step = $(HANDOFF_TOP_STEP)/views
 handoff_modes_dfe_lane = $(HANDOFF_LANE_MODES)
 handoff_modes_dfe_top = $(HANDOFF_TOP_MODES)
 
