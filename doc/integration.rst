@@ -233,8 +233,10 @@ for the leakage-recovery ECO and for release 1.1's STEP reset value ECO,
 under ``build/handoff/LEVEL/DESIGN``, where LEVEL is ``dfe_lane`` or
 ``dfe_top`` and DESIGN is ``closed``, ``eco`` or ``step``. It reads the
 routed layouts where the flow leaves them, never runs the flow, and stops
-with the name of every input that is missing. The closed and ECO designs
-take about a minute on two cores and come to 48 files and about 930 MB.
+with the name of every input that is missing. On the build of the clean
+run of release 1.1 (commit 333ea53), the hand-off of commit afb0bad took
+two minutes on two cores and came to 90 files, 15 for each level and design,
+and 1,381.5 MB.
 
 =============================== ==================================================================
 File                            Contents
@@ -260,7 +262,7 @@ netlist leaves out the cells that have no signal pin (taps, fill, decaps), as
 the netlist without supply pins does. ASAP7 has one set of extraction rules, so the SPEF of the three corners hold the same
 parasitics and the corners differ only in their libraries. Each is extracted
 under its corner's name with the flow's layer resistances, and on the
-signed-off layouts it equals the flow's own SPEF net by net.
+release 1.0's signed-off layouts it equals the flow's own SPEF net by net.
 
 The SDC files are the project's own constraints. They source
 ``/opt/signoff/sdc.tcl`` from the sign-off installation, whose

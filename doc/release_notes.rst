@@ -1,10 +1,10 @@
 Larimar-DFE release notes
 =========================
 
-Release 1.1, in preparation
----------------------------
+Release 1.1
+-----------
 
-Release 1.1 changes the reset value of STEP from 0xA888 to 0x9576, with
+Release 1.1 is commit 333ea53. It changes the reset value of STEP from 0xA888 to 0x9576, with
 which the floating taps settle on every line that was measured
 (Larimar-DFE specification, section Adaptation). It is a functional ECO on
 release 1.0's layouts: the tile after its leakage recovery gets new cones
@@ -30,17 +30,27 @@ It adds:
 It also adds the slew repair of the new cones' nets (``STEP_SLEW_MARGIN``),
 which brought the tile's new views within the view check.
 
-Not yet done, so 1.1 is not marked: the clean ``make signoff`` of commit
-35a0373 from an empty build passed every step but one, the sign-off of
-``dfe_top_eco``, which the kernel killed when the machine ran out of memory
-(run record Clean sign-off of release 1.1). ``dfe_lane_step`` and
-``dfe_top_step`` passed there (SIGNOFF PASS, 27 and 29 checks), and release
-1.0's other three configurations gave release 1.0's figures. On the same
-build afterwards, ``dfe_top_eco``'s sign-off passed (29 checks) and
-``signoff run --release`` passed on ``dfe_lane_step`` (29 checks) and
-``dfe_top_step`` (31 checks);
-these reruns do not make a clean run. Commit 7f37478 runs the top's
-sign-offs one after the other, and has not run whole.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+333ea53 with an empty build passed every step, in 174 minutes: release
+1.0's four configurations with release 1.0's figures, ``dfe_lane_step``
+and ``dfe_top_step`` with SIGNOFF PASS (28 and 30 checks), and every own
+check with its bad case. ``signoff run --release`` on that build then passed
+on all six configurations (28, 30, 29, 31, 29 and 31 checks for
+``dfe_lane``, ``dfe_top``, ``dfe_lane_eco``, ``dfe_top_eco``,
+``dfe_lane_step`` and ``dfe_top_step``). Run record Clean sign-off of
+release 1.1.
+
+Release 1.1's tile is the patched tile under ``build/step/dfe_lane``, as
+``make step-lane`` leaves it (``final.gds``, ``final.def``, ``final.v``,
+``final.spef`` and ``views/`` with Liberty at SS, TT and FF for both modes,
+the abstract LEF and the view constraints), and the top over it is under
+``build/step/dfe_top``, as ``make step-top`` leaves it (the merged GDS, and
+``views/`` with the top's Liberty at SS, TT and FF for both modes over the
+patched tile's views). The top's own layout and netlist are release 1.0's
+ECO top's. From commit afb0bad, ``make handoff`` copies both under
+``build/handoff/LEVEL/step`` with the netlists with supply pins, the
+parasitics and the constraints, as for the other designs (Larimar-DFE
+integration, section Views and how to rebuild them).
 
 Weaknesses of 1.1:
 
@@ -53,9 +63,14 @@ Weaknesses of 1.1:
   for random patterns; a cut needs a proof of each shared signal.
 - The patch's slew and hold repairs work on placement estimates (hold with
   a 30 ps margin), and sign-off judged the result.
-- ``make signoff`` has not passed whole on this machine: with two top
-  sign-offs side by side it ran out of memory. Its schedule now runs them
-  one at a time, untried.
+- At commit 333ea53, ``make handoff`` gathers release 1.0's closed and ECO
+  designs only, with their manifest, and release 1.1's files stay where the
+  ECO's make targets leave them. Commit afb0bad adds them to the hand-off
+  as design ``step`` and runs the hand-off after the STEP top's views
+  exist; that hand-off ran on the clean run's build (90 files), and has not
+  run in a clean ``make signoff``.
+- With one top sign-off at a time, ``make signoff`` takes about 174
+  minutes, and its memory in use peaked at 37.1 GB of the machine's 47.
 - The router's timing, which writes the tile's views, takes a net that a
   mode holds constant as having no slew; flat timing (sta) counts that slew
   into every gate the net feeds. The patch's nets are now repaired for slew
@@ -96,8 +111,8 @@ and four 256x128 SRAMs. It holds:
   databases (``make eco-lane``, ``make eco-top``).
 - The hand-off views of both designs (``make handoff``): merged GDS, LEF,
   Liberty at SS, TT and FF for both modes, netlists with and without supply
-  pins, SPEF and SDC, with a manifest. The integration note is
-  doc/integration.rst.
+  pins, SPEF and SDC, with a manifest. The integration note is Larimar-DFE
+  integration.
 - Four sign-off configurations, ``dfe_lane``, ``dfe_top``, ``dfe_lane_eco``
   and ``dfe_top_eco``, and the project's own checks (flat timing, dclk
   insertion and skew, scan shift, four-state reset, Vt mix, layout check,
@@ -155,7 +170,7 @@ Known weaknesses
   arcs that include the level's own clock insertion, because the
   constraints' ``set_max_delay -ignore_clock_latency`` cannot be carried
   into a model. Reset timing must be taken from flat timing
-  (doc/integration.rst, section Views and how to rebuild them).
+  (Larimar-DFE integration, section Views and how to rebuild them).
 - The top's sign-off reads one Liberty model a corner for the tiles, the
   functional one, in both modes. The tiles' scan pins are timed in shift mode
   through that model, and the tile's ring outputs are early there by up to

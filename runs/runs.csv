@@ -78,3 +78,9 @@ eco-lane-7,2026-12-23,35a0373,dfe_lane,ECO and whole sign-off in the clean make 
 eco-top-6,2026-12-23,35a0373,dfe_top,ECO and whole sign-off in the clean make signoff: sign-off killed by the kernel (out of memory) after 6 minutes,,,,,,,,28039
 step-lane-9,2026-12-23,35a0373,dfe_lane,STEP ECO and whole sign-off in the clean make signoff (SIGNOFF PASS; 169 added 36 removed 347 nets rerouted),19.4,0.0,16.0,,0,3761.6,,27894
 step-top-3,2026-12-23,35a0373,dfe_top,top sign-off over step-lane-9 in the clean make signoff (SIGNOFF PASS),54.9,0.0,5.0,,0,3797.9,44.93,28039
+lane-route-8,2026-12-24,333ea53,dfe_lane,GDS and whole sign-off in the clean make signoff of release 1.1 (SIGNOFF PASS; figures as lane-route-6),24.5,0.0,15.6,,0,3751.7,56.10,27761
+top-route-20,2026-12-24,333ea53,dfe_top,GDS and whole sign-off in the clean make signoff of release 1.1 (SIGNOFF PASS; figures as top-route-18),138.9,0.0,5.0,,0,3797.9,44.93,28039
+eco-lane-8,2026-12-24,333ea53,dfe_lane,ECO and whole sign-off in the clean make signoff of release 1.1 (SIGNOFF PASS; figures as eco-lane-6),19.7,0.0,15.6,,0,3751.7,56.10,27761
+eco-top-7,2026-12-24,333ea53,dfe_top,ECO and whole sign-off in the clean make signoff of release 1.1 (SIGNOFF PASS; figures as eco-top-5),54.9,0.0,5.0,,0,3797.9,44.93,28039
+step-lane-10,2026-12-24,333ea53,dfe_lane,STEP ECO and whole sign-off in the clean make signoff of release 1.1 (SIGNOFF PASS; as step-lane-9),19.4,0.0,16.0,,0,3761.6,,27894
+step-top-4,2026-12-24,333ea53,dfe_top,top sign-off over step-lane-10 in the clean make signoff of release 1.1 (SIGNOFF PASS; as step-top-3),54.9,0.0,5.0,,0,3797.9,44.93,28039

@@ -178,7 +178,15 @@ step-top-2   over step-lane-5: stopped unfinished before DRC, power and goals
 step-lane-9  SIGNOFF PASS, 27 checks (lock not compared, record written)
 step-top-3   over step-lane-9: SIGNOFF PASS, 29 checks (lock not compared,
              record written)
+step-lane-10 clean run of 333ea53: SIGNOFF PASS, 28 checks (lock compared,
+             record unchanged); the same DEF as step-lane-9
+step-top-4   over step-lane-10: SIGNOFF PASS, 30 checks (lock compared,
+             record unchanged)
 ============ ========================================================================
+
+The clean run of commit 333ea53 (release 1.1) made the same patched tile
+(DEF md5 097f96d6) and the same figures as step-lane-9 and step-top-3, so
+the table below holds for release 1.1.
 
 Figures of step-lane-9 and step-top-3 (sign-off, clean run of 35a0373)
 against the released ECO (eco-lane-6, eco-top-5, whose figures that run
@@ -245,7 +253,9 @@ modes (at most +1.9 ps optimistic on the tile, +4.5 ps on the top, bound
 check on both levels, and every bad case. STEP reads 0x9576 after each
 reset in the four-state run of the patched tile (``make step-value``).
 
-Not run: the clean run's sign-off of ``dfe_top_eco`` was killed (run
-record Clean sign-off of release 1.1), so that run did not pass and release
-1.1 is not marked. The equivalence tool's own proof stays inconclusive (see
-Checks); it was not run again on step-lane-9.
+The clean run of 35a0373 did not pass, since its sign-off of
+``dfe_top_eco`` was killed for memory; the clean run of 333ea53 passed
+every step with the same figures, and release 1.1 is that commit (run
+record Clean sign-off of release 1.1). Not run: the equivalence tool's own
+proof stays inconclusive (see Checks); it was not run again on step-lane-9
+or step-lane-10.

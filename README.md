@@ -17,9 +17,9 @@ north, the front-end bus south and the FEC bus north, the ring west. Drawn by
 
 ## Status
 
-**Release 1.1 is in preparation and not yet marked.** It changes the reset
-value of STEP from 0xA888 to 0x9576, so that the floating taps settle without
-a register write, as a functional ECO on release 1.0's layouts
+**Release 1.1 is commit 333ea53.** It changes the reset value of STEP from
+0xA888 to 0x9576, so that the floating taps settle without a register
+write, as a functional ECO on release 1.0's layouts
 ([runs/step_eco.rst](runs/step_eco.rst), [runs/step_function.rst](runs/step_function.rst)).
 The tile after its leakage recovery gets new cones for the 24 registers
 whose reset value changes, placed beside them, repaired for slew and hold,
@@ -27,33 +27,32 @@ and routed with every other wire kept. The top's layout is unchanged and is
 signed off again over the tile's new views. The RTL and bench changes are
 patches in `eco/step`, so `make` still rebuilds release 1.0.
 
-The clean `make signoff SIGNOFF_FLAGS=--record` of commit 35a0373, from an
-empty build, did not pass: every step passed except the sign-off of
-`dfe_top_eco`, which the kernel killed when two top sign-offs and the ECO
-checks together ran out of the machine's 47 GB
-([runs/clean_signoff_1_1.rst](runs/clean_signoff_1_1.rst)). Commit 7f37478
-runs the top's sign-offs one after the other; that schedule has not run
-whole. Figures from that run (step-lane-9, step-top-3):
+One `make signoff SIGNOFF_FLAGS=--record`, run from a clean clone of
+commit 333ea53 with an empty `build/`, rebuilt release 1.0's designs and the
+1.1 ECO, signed off all six configurations and ran every own check. Every
+step passed, in 174 minutes; `signoff run --release` then passed on each
+configuration on that run's build
+([runs/clean_signoff_1_1.rst](runs/clean_signoff_1_1.rst)). After
+333ea53, commit afb0bad adds release 1.1's files to `make handoff` and runs
+the hand-off after the STEP top's views exist; the other later commits
+change only documents. Figures from that run (step-lane-10, step-top-4):
 
 | Configuration or check | Result |
 |---|---|
-| `dfe_lane`, `dfe_top`, `dfe_lane_eco` | SIGNOFF PASS (26, 28, 27 checks), figures equal to release 1.0's |
-| `dfe_top_eco` | killed after 6 minutes (out of memory); every check that had ended passed. Run again on the same build afterwards: SIGNOFF PASS, 29 checks, figures equal to release 1.0's (not a clean run) |
-| `dfe_lane_step` | SIGNOFF PASS, 27 checks: 169 cells added, 36 removed, 0 moved, 347 nets rerouted on M1 to M6; setup +19.4 ps, hold +16.0 ps, power 15.05 mW, leakage 0.0220 mW |
-| `dfe_top_step` | SIGNOFF PASS, 29 checks: setup +54.9 ps, hold +5.0 ps, power 161.19 mW, leakage 0.532 mW |
+| `dfe_lane`, `dfe_top`, `dfe_lane_eco`, `dfe_top_eco` | SIGNOFF PASS (27, 29, 28, 30 checks), figures equal to release 1.0's; `--release`: 28, 30, 29, 31 checks |
+| `dfe_lane_step` | SIGNOFF PASS, 28 checks (`--release`: 29): 169 cells added, 36 removed, 0 moved, 347 nets rerouted on M1 to M6; setup +19.4 ps, hold +16.0 ps, power 15.05 mW, leakage 0.0220 mW |
+| `dfe_top_step` | SIGNOFF PASS, 30 checks (`--release`: 31): setup +54.9 ps, hold +5.0 ps, power 161.19 mW, leakage 0.532 mW |
 | Flat timing of the hierarchy | pass: setup +8.8 ps at SS, hold +3.0 ps at FF, raw reset +132.3 ps, dclk 498.4 to 560.0 ps (skew 61.5 ps) |
 | View check on the new tile views and the top's, SS and FF, both modes | pass: at most +1.9 ps optimistic on the tile, +4.5 ps on the top (bound +6 ps) |
 | Scan, four-state reset, Vt mix, layout check, STEP after reset | pass on both levels; STEP reads 0x9576 after each reset, and the released tile fails with 0xA888; RVT 78.3% in the tile, 80.5% in the block |
-| `signoff run --release` on `dfe_lane_step` and `dfe_top_step`, on that build afterwards | SIGNOFF PASS, 29 and 31 checks (lock and record among them); not a clean run |
 | Tile view at SS | dclk minimum period 935.6 ps against the 941 ps clock (release 1.0's ECO view 938.6 ps) |
-| Equivalence tool on the patched tile | inconclusive in three jobs on step-lane-5 (`tools/logs/equivalence.txt`), not run on step-lane-9; sign-off's equiv and rtl checks passed |
+| Equivalence tool on the patched tile | inconclusive in three jobs on step-lane-5 (`tools/logs/equivalence.txt`), not run since; sign-off's equiv and rtl checks passed |
 
-The view check had failed on the patch before its slew repair (+13.3 ps at
-45 `ring_in_data` ports): an inverter of the patched synthesis drove 26
-loads at 276 ps, and the router's timing, which writes the views, takes a
-net that the mode holds constant as having no slew, where flat timing
-counts it. Not yet done, so 1.1 is not marked: one clean `make signoff` that
-passes every step, and `signoff run --release` on each configuration.
+At commit 333ea53, `make handoff` gathers release 1.0's closed and ECO
+designs only, and release 1.1's files lie where `make step-lane` and
+`make step-top` leave them, under `build/step` (release notes, Release
+1.1). From commit afb0bad it gathers them too, as design `step`; that
+hand-off ran on the clean run's build (90 files), not in a clean run.
 
 **Release 1.0 is commit 8ea61f8**: the design of commit c55ced4 with the
 sign-off figures that its clean run recorded. On that run's build,
@@ -126,10 +125,9 @@ Open:
 - Only flat timing bounds the raw resets from the block's ports to the
   tiles' synchronizers, since each level's constraints give them the whole
   941 ps from its own pins.
-- In release 1.0 the reset value of STEP lets no floating tap settle on the
-  lines that we measured, so software must write it (0x9576 on the
-  testbench's line). Release 1.1 fixes it; its clean run did not pass (one
-  sign-off killed for memory), so it is not marked.
+- The hand-off of release 1.1's files (commit afb0bad) and the schedule
+  that runs it after the STEP top's views have not run in a clean
+  `make signoff`.
 - The flow's equivalence tool gave no verdict on the patched tile; sign-off's
   equiv and rtl checks are its proof (release notes, Release 1.1).
 - Three drawn mutants survive (tile 92, top 30 and 97); we found no input
@@ -156,12 +154,10 @@ of both levels, the top's on the routed tile's views.
 
 `make signoff` rebuilds and signs off everything, release 1.0's four
 configurations and release 1.1's two, with sign-offs side by side within
-15 cores and one top sign-off at a time. Release 1.0's clean run, one
-sign-off at a time, took 198 minutes. The clean run of 35a0373 took 133
-minutes with two top sign-offs side by side, and the kernel killed one of
-them for memory; the schedule of 7f37478 has not yet run whole, and by that
-run's step times would take about 185 minutes. Add `SIGNOFF_FLAGS=--record`
-to renew `runs/signoff.csv`.
+15 cores and one top sign-off at a time. Its clean run at commit 333ea53
+took 174 minutes, its last sign-off beside release runs, and the machine's
+memory in use peaked at 37.1 GB of 47. Add `SIGNOFF_FLAGS=--record` to
+renew `runs/signoff.csv`.
 
 | Target | What it does |
 |---|---|
