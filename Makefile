@@ -29,6 +29,8 @@ include eco/eco.mk
 include eco/step/source.mk
 include eco/step/patch.mk
 include eco/step/layout.mk
+include eco/recovery/recovery.mk
+include tools/recovery_cause.mk
 
 BUILD ?= build/flow/$(LEVEL)
 
@@ -287,9 +289,17 @@ signoff-lane-step: step-lane
 signoff-top-step: step-top
 	$(SIGNOFF) run signoff/dfe_top_step.toml -j $(SIGNOFF_CORES) $(STEP_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
 
+# Sign-off of the hold padding recovery on release 1.1's top, every check
+.PHONY: signoff-top-recovery
+RECOVERY_SIGNOFF_VARS = $(if $(filter-out build/recovery,$(RECOVERY_ROOT)),-D recovery_root=$(RECOVERY_ROOT)) $(STEP_SIGNOFF_VARS)
+
+signoff-top-recovery: recovery-top
+	$(SIGNOFF) run signoff/dfe_top_recovery.toml -j $(SIGNOFF_CORES) $(RECOVERY_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
 # Every level from the sources to GDS, its sign-off, the own checks, the
 # leakage-recovery ECO and the STEP reset value ECO of both levels with
-# theirs, and the hand-off views. A stage starts as soon as the stages whose
+# theirs, the hold padding recovery of the top with its own, and the
+# hand-off views. A stage starts as soon as the stages whose
 # output it reads have ended, so that sign-offs run side by side.
 #
 # The cores of the sign-offs that can run together add up to 15 at most:
@@ -297,7 +307,9 @@ signoff-top-step: step-top
 # and 3, and then each top ECO's 9. The tile ECO's sign-off also waits for
 # the routed checks, for their cores alone. The top's three sign-offs run
 # one after the other: two of them side by side, beside the ECO checks, ran
-# out of the machine's 47 GB, and the kernel killed one. The layouts keep
+# out of the machine's 47 GB, and the kernel killed one; the recovered
+# top's comes fourth. The recovery ECO times on 4 cores beside them, and
+# the tile's padding is measured after it. The layouts keep
 # release 1.0's cores, so that they come out as released.
 #
 # A sign-off or ECO takes the layout that an earlier stage made: -o keeps its
@@ -307,7 +319,8 @@ signoff-top-step: step-top
 SIGNOFF_LOGS := build/logs
 SIGNOFF_STAGES := step-source spec-checks tile-layout tile-signoff top-layout routed-checks \
   top-signoff tile-eco tile-eco-signoff top-eco top-eco-signoff eco-checks handoff \
-  step-eco-lane step-lane tile-step-signoff step-top top-step-signoff step-checks patch-checks
+  step-eco-lane step-lane tile-step-signoff step-top top-step-signoff step-checks patch-checks \
+  recovery-top tile-padding top-recovery-signoff recovery-agreement recovery-checks
 
 .PHONY: signoff
 signoff:
@@ -344,13 +357,21 @@ signoff:
 	( after top-eco step-lane; \
 	  step step-top $$make step-top; \
 	  after tile-step-signoff top-eco-signoff; \
-	  step top-step-signoff $$make signoff-top-step SIGNOFF_CORES=9 -o step-top ) & \
+	  step top-step-signoff $$make signoff-top-step SIGNOFF_CORES=9 -o step-top; \
+	  after recovery-top; \
+	  step top-recovery-signoff $$make signoff-top-recovery SIGNOFF_CORES=9 -o recovery-top; \
+	  step recovery-agreement $$make recovery-agreement ) & \
+	( after step-top; \
+	  step recovery-top $$make recovery-top REC_THREADS=4 -o $(STEP_LANE_DIR)/final.gds -o $(STEP_LANE_DIR)/final.def; \
+	  step tile-padding $$make recovery-tile-padding REC_TILE_THREADS=4 ) & \
 	( after top-eco; \
 	  step eco-checks $$make eco-checks; \
 	  after step-top; \
-	  step handoff $$make handoff; \
 	  step step-checks $$make step-checks; \
-	  step patch-checks $$make step-value step-value-fails step-compare-fails -o $(STEP_LANE_DIR)/final.def ) & \
+	  step patch-checks $$make step-value step-value-fails step-compare-fails -o $(STEP_LANE_DIR)/final.def; \
+	  after recovery-top; \
+	  step handoff $$make handoff; \
+	  step recovery-checks $$make recovery-checks ) & \
 	wait; \
 	for name in $(SIGNOFF_STAGES); do \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { status=1; echo "signoff: $$name did not pass"; }; \

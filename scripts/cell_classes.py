@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--level", choices=["dfe_lane", "dfe_top"], required=True)
     parser.add_argument("--examples", type=int, default=2)
+    parser.add_argument("--only", help="group only the hold buffers named in this file, a name a line")
     args = parser.parse_args()
 
     outputs_of = lef_outputs(args.lef)
@@ -214,8 +215,14 @@ def main():
     count = collections.Counter()
     endpoints = collections.defaultdict(set)
     examples = collections.defaultdict(list)
+    only = None
+    if args.only:
+        only = {line.strip() for line in open(args.only) if line.strip()}
+        unknown = sorted(only - set(instances))
+        if unknown:
+            sys.exit(f"cell_classes: {len(unknown)} cells of {args.only} are not in the netlist, e.g. {unknown[:3]}")
     for name in instances:
-        if not name.startswith("hold"):
+        if not name.startswith("hold") or (only is not None and name not in only):
             continue
         origins = starts(name)
         reached = ends(name)

@@ -29,6 +29,9 @@ HANDOFF_TOP_ECO_VIEWS ?= $(HANDOFF_TOP_ECO)/views
 # with the views that make step-lane and step-top write
 HANDOFF_LANE_STEP ?= build/step/dfe_lane
 HANDOFF_TOP_STEP ?= build/step/dfe_top
+# Release 1.2's hold padding recovery: release 1.1's patched tile and the
+# recovered top over it, with the views that make recovery-top writes
+HANDOFF_TOP_RECOVERY ?= build/recovery/dfe_top
 HANDOFF_TOP_VIEW_SDC ?= constraints/dfe_top_func.sdc
 HANDOFF_TOP_SHIFT_VIEW_SDC ?= constraints/dfe_top_shift.sdc
 
@@ -36,7 +39,7 @@ HANDOFF_TOP_SHIFT_VIEW_SDC ?= constraints/dfe_top_shift.sdc
 # A mode's Liberty views are named LEVEL_MODE_CORNER.lib, except the
 # functional ones (LEVEL_CORNER.lib). Both levels hand off both modes, whose
 # views differ at the ring and reset pins.
-HANDOFF_DESIGNS ?= closed eco step
+HANDOFF_DESIGNS ?= closed eco step recovery
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_LANE_MODES ?= func shift
 HANDOFF_TOP_MODES ?= func shift
@@ -54,6 +57,10 @@ handoff_source_dfe_lane_step = $(HANDOFF_LANE_STEP)
 handoff_source_dfe_top_step = $(HANDOFF_TOP_STEP)
 handoff_views_dfe_lane_step = $(HANDOFF_LANE_STEP)/views
 handoff_views_dfe_top_step = $(HANDOFF_TOP_STEP)/views
+handoff_source_dfe_lane_recovery = $(HANDOFF_LANE_STEP)
+handoff_source_dfe_top_recovery = $(HANDOFF_TOP_RECOVERY)
+handoff_views_dfe_lane_recovery = $(HANDOFF_LANE_STEP)/views
+handoff_views_dfe_top_recovery = $(HANDOFF_TOP_RECOVERY)/views
 handoff_modes_dfe_lane = $(HANDOFF_LANE_MODES)
 handoff_modes_dfe_top = $(HANDOFF_TOP_MODES)
 
