@@ -24,7 +24,7 @@ def signoff_hold(path):
     found = {}
     for line in open(path):
         words = line.rstrip("\n").split("\t")
-        if len(words) >= 6 and words[0] == "slack" and words[1] == "min" and words[2] == "hold":
+        if len(words) >= 6 and words[0] == "slack" and words[1] == "min" and words[2] in ("hold", "output hold"):
             value = float(words[4]) * 1000.0
             found[words[5]] = min(found.get(words[5], value), value)
     if not found:

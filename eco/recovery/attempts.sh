@@ -16,7 +16,9 @@
 #   REC_ATTEMPTS    attempts at most
 #   REC_START_DEF, REC_START_NETLIST, REC_START_SPEF
 #                   the start layout, its netlist and its extraction
-#   REC_START_ENDS  MODE=ENDS of the start at FF, for both modes
+#   REC_START_ENDS  MODE=ENDS of the start at FF as the ECO judges it
+#                   (timing.tcl's .judged), for both modes
+#   REC_RING_LEAD_PS the ring inputs' lead in the functional mode
 #   REC_LEFS        technology, cell and macro LEFs
 #   REC_LIBS_FF, REC_LIBS_SS   Liberty files of each corner
 #   REC_SDC_func, REC_SDC_shift
@@ -67,6 +69,7 @@ for attempt in $(seq 1 "$REC_ATTEMPTS"); do
       REC_LIBS="${!libs_var}" REC_LEFS="$REC_LEFS" REC_DEF=$work/final/final.def \
         REC_SPEF=$work/final/signoff.spef REC_SDC=${!sdc_var} REC_OUT=$work/timing \
         REC_TAG=${mode}_$corner REC_PATH_PS=$REC_HOLD_MARGIN_PS REC_REMOVED= REC_CELLS= \
+        REC_RING_LEAD_PS=$([ "$mode" = func ] && echo "$REC_RING_LEAD_PS") \
         "$REC_TIMER" -no_init -no_splash -threads "$each" -exit "$here/timing.tcl" \
         > "$work/timing/${mode}_$corner.log" 2>&1 &
       pids+=($!)
@@ -84,7 +87,7 @@ for attempt in $(seq 1 "$REC_ATTEMPTS"); do
   # shellcheck disable=SC2086
   "$REC_PYTHON" "$here/restore.py" --netlist "$REC_START_NETLIST" --lef $REC_LEFS --removed "$removed" \
     --before $REC_START_ENDS \
-    --after func="$work/timing/func_FF.ends" shift="$work/timing/shift_FF.ends" \
+    --after func="$work/timing/func_FF.judged" shift="$work/timing/shift_FF.judged" \
     --paths func="$work/timing/func_FF.paths" shift="$work/timing/shift_FF.paths" \
     --spef-before "$REC_START_SPEF" --spef-after "$work/final/signoff.spef" \
     --margin "$REC_HOLD_MARGIN_PS" --tolerance "$REC_COUPLING_TOLERANCE_PS" \

@@ -121,6 +121,8 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="hold slack kept at FF, ps")
     parser.add_argument("--guard", type=float, required=True, help="ps kept on top of the margin")
     parser.add_argument("--max-rounds", type=int, default=20)
+    parser.add_argument("--ring-lead", nargs="*", default=[],
+                        help="MODE=PS: the ring inputs' minimum delay this much lower in that mode (timing.tcl)")
     parser.add_argument("--out", required=True, help="the removed cells, a name a line")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -132,6 +134,9 @@ def main():
     instances, ends_of = hold_cells(args.netlist, args.lef)
     candidates = sorted(ends_of)
     modes = dict(item.split("=", 1) for item in args.modes)
+    leads = dict(item.split("=", 1) for item in args.ring_lead)
+    if set(leads) - set(modes):
+        sys.exit(f"choose: a ring lead for a mode that is not timed: {sorted(set(leads) - set(modes))}")
 
     os.makedirs(args.work, exist_ok=True)
     cells_file = os.path.join(args.work, "candidates.txt")
@@ -141,7 +146,8 @@ def main():
     def session(round_index, mode, removed_file):
         tag = f"round{round_index}_{mode}"
         env = dict(os.environ, REC_SDC=os.path.abspath(modes[mode]), REC_REMOVED=removed_file,
-                   REC_CELLS=cells_file, REC_OUT=os.path.abspath(args.work), REC_TAG=tag)
+                   REC_CELLS=cells_file, REC_OUT=os.path.abspath(args.work), REC_TAG=tag,
+                   REC_RING_LEAD_PS=leads.get(mode, ""))
         log = os.path.join(args.work, f"{tag}.log")
         with open(log, "w") as handle:
             status = subprocess.call([args.timer, "-no_init", "-no_splash", "-threads", str(args.threads),

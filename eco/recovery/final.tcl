@@ -47,7 +47,15 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/final.v
 
+# The flow's extraction, as the hand-off writes it (scripts/handoff_layout.tcl):
+# no Liberty is read here, so the platform's units are set first, or its
+# layer and via values are taken in ohms; M8 and M9 get the extraction
+# rules' values, as in the top's final report. On release 1.1's top this
+# gave the flow's SPEF.
+set_cmd_units -time ns -capacitance pF -resistance kOhm -distance um
 source $::env(REC_SET_RC)
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(REC_RCX_RULES)
 write_spef $out/final.spef

@@ -48,6 +48,12 @@ REC_GUARD_PS ?= 2
 # An endpoint that no removal feeds may lose this much to its neighbours'
 # new wires, but never falls below the start's least hold of its mode
 REC_COUPLING_TOLERANCE_PS ?= 0.5
+# The ring inputs' minimum delay is judged this much lower in the functional
+# mode, as the flow's repairs take it (TOP_RING_INPUT_HOLD_LEAD), since
+# flat timing reads those paths up to 40 ps tighter than the top's own: the
+# first run without it left ring_in_data[17] 31.2 ps short of hold in flat
+# timing at FF, where sign-off read every endpoint at +5.2 ps or more
+REC_RING_LEAD_PS ?= 40
 REC_SETUP_FLOOR_PS ?= $(ECO_SETUP_MARGIN_PS)
 
 REC_LEFS = $(ECO_LEFS) $(abspath $(REC_LANE_VIEWS)/dfe_lane.lef) $(ECO_SRAM_LEF)
@@ -83,10 +89,10 @@ $(REC_DIR)/start.stamp: FORCE
 	$(call eco_stamp,$(REC_START_INPUTS),$(REC_START) $(REC_LANE))
 
 $(REC_DIR)/choice.stamp: FORCE
-	$(call eco_stamp,$(REC_CHOICE_INPUTS),$(REC_HOLD_MARGIN_PS) $(REC_GUARD_PS))
+	$(call eco_stamp,$(REC_CHOICE_INPUTS),$(REC_HOLD_MARGIN_PS) $(REC_GUARD_PS) $(REC_RING_LEAD_PS))
 
 $(REC_DIR)/attempts.stamp: FORCE
-	$(call eco_stamp,$(REC_ATTEMPT_INPUTS),$(REC_HOLD_MARGIN_PS) $(REC_SETUP_FLOOR_PS) $(REC_COUPLING_TOLERANCE_PS) $(REC_LAYERS) $(REC_ATTEMPTS) $(REC_ROUTE_THREADS))
+	$(call eco_stamp,$(REC_ATTEMPT_INPUTS),$(REC_HOLD_MARGIN_PS) $(REC_SETUP_FLOOR_PS) $(REC_COUPLING_TOLERANCE_PS) $(REC_RING_LEAD_PS) $(REC_LAYERS) $(REC_ATTEMPTS) $(REC_ROUTE_THREADS))
 
 # Sign-off's copies of the sequential libraries: in the clock gate's
 # combinational arcs, the condition on ENA and SE is dropped, so that a gate
@@ -116,6 +122,7 @@ $(REC_DIR)/choice/removed.txt: $(REC_DIR)/start/start.spef $(REC_SEQ_LIBS) $(REC
 	  --netlist $(REC_START)/final.v --lef $(REC_LEFS) --work $(@D)/rounds \
 	  --modes func=$(REC_SDC_func) shift=$(REC_SDC_shift) --timer $(REC_TIMER) --script eco/recovery/timing.tcl \
 	  --threads $(shell expr $(REC_THREADS) / 2) --margin $(REC_HOLD_MARGIN_PS) --guard $(REC_GUARD_PS) \
+	  --ring-lead func=$(REC_RING_LEAD_PS) \
 	  --out $@.new --report $(@D)/report.txt > $(@D)/choose.log 2>&1 || { tail -20 $(@D)/choose.log; exit 1; }
 	@cat $(@D)/choose.log
 	mv $@.new $@
@@ -126,12 +133,12 @@ $(REC_DIR)/final.def: $(REC_DIR)/choice/removed.txt $(REC_DIR)/attempts.stamp
 	REC_WORK=$(abspath $(REC_DIR)/attempts) REC_REMOVED=$(abspath $<) REC_ATTEMPTS=$(REC_ATTEMPTS) \
 	  REC_START_DEF=$(abspath $(REC_START)/final.def) REC_START_NETLIST=$(abspath $(REC_START)/final.v) \
 	  REC_START_SPEF=$(abspath $(REC_DIR)/start/start.spef) \
-	  REC_START_ENDS="func=$(abspath $(REC_DIR)/choice/rounds/round0_func.ends) shift=$(abspath $(REC_DIR)/choice/rounds/round0_shift.ends)" \
+	  REC_START_ENDS="func=$(abspath $(REC_DIR)/choice/rounds/round0_func.judged) shift=$(abspath $(REC_DIR)/choice/rounds/round0_shift.judged)" \
 	  REC_LEFS="$(REC_LEFS)" REC_LIBS_FF="$(call rec_libs,FF)" REC_LIBS_SS="$(call rec_libs,SS)" \
 	  REC_SDC_func=$(REC_SDC_func) REC_SDC_shift=$(REC_SDC_shift) REC_LAYERS=$(REC_LAYERS) \
 	  REC_SET_RC=$(ECO_PDK)/setRC.tcl REC_RULES=$(ECO_PDK)/rcx_patterns.rules \
 	  REC_HOLD_MARGIN_PS=$(REC_HOLD_MARGIN_PS) REC_SETUP_FLOOR_PS=$(REC_SETUP_FLOOR_PS) \
-	  REC_COUPLING_TOLERANCE_PS=$(REC_COUPLING_TOLERANCE_PS) \
+	  REC_COUPLING_TOLERANCE_PS=$(REC_COUPLING_TOLERANCE_PS) REC_RING_LEAD_PS=$(REC_RING_LEAD_PS) \
 	  REC_PNR=$(PNR_EXE) REC_TIMER=$(REC_TIMER) REC_THREADS=$(REC_THREADS) REC_ROUTE_THREADS=$(REC_ROUTE_THREADS) REC_PYTHON=$(REC_PYTHON) \
 	  $(REC_PIN) bash eco/recovery/attempts.sh 2>&1 | tee $(REC_DIR)/attempts.log
 	@test -s $(REC_DIR)/attempts/accepted.txt || { echo "recovery: no attempt was accepted"; exit 1; }
@@ -309,14 +316,27 @@ $(REC_DIR)/agreement/%.txt: $(REC_FLOW_RESULTS)/%.odb eco/recovery/instances.tcl
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	mv $@.new $@
 
-recovery-agreement: $(REC_DIR)/agreement/5_1_grt.txt $(REC_DIR)/agreement/5_route.txt
+recovery-agreement: $(REC_DIR)/agreement/5_1_grt.txt $(REC_DIR)/agreement/5_2_route.txt
 	$(REC_PYTHON) eco/recovery/agree.py --netlist $(REC_START)/final.v --lef $(REC_LEFS) \
-	  --grt $(REC_DIR)/agreement/5_1_grt.txt --route $(REC_DIR)/agreement/5_route.txt \
+	  --grt $(REC_DIR)/agreement/5_1_grt.txt --route $(REC_DIR)/agreement/5_2_route.txt \
 	  --eco func=$(REC_DIR)/choice/rounds/round0_func.ends shift=$(REC_DIR)/choice/rounds/round0_shift.ends \
 	  --signoff func=$(REC_SIGNOFF_STEP)/timing/func/FF/sta.tsv shift=$(REC_SIGNOFF_STEP)/timing/shift/FF/sta.tsv \
 	  --out $(REC_DIR)/agreement/released.txt
 	$(REC_PYTHON) eco/recovery/agree.py --netlist $(REC_START)/final.v --lef $(REC_LEFS) \
-	  --grt $(REC_DIR)/agreement/5_1_grt.txt --route $(REC_DIR)/agreement/5_route.txt \
+	  --grt $(REC_DIR)/agreement/5_1_grt.txt --route $(REC_DIR)/agreement/5_2_route.txt \
 	  --eco func=$(REC_DIR)/ends_func_FF.txt shift=$(REC_DIR)/ends_shift_FF.txt \
 	  --signoff func=$(REC_SIGNOFF_RECOVERY)/timing/func/FF/sta.tsv shift=$(REC_SIGNOFF_RECOVERY)/timing/shift/FF/sta.tsv \
 	  --out $(REC_DIR)/agreement/recovered.txt
+
+# Picture of the recovery: the rerouted nets and the fill in the removed
+# buffers' places over the top, and a small copy for the documents
+# (ImageMagick)
+.PHONY: recovery-picture
+recovery-picture: $(REC_DIR)/final.def
+	REC_LEFS="$(REC_LEFS)" REC_DEF=$(abspath $<) \
+	  REC_ROUTED=$(abspath $(REC_DIR)/attempts/attempt$$(cat $(REC_DIR)/attempts/accepted.txt)/patch/reroute.txt) \
+	  REC_PICTURE=$(abspath $(REC_DIR)/recovery.png) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/recovery/picture.tcl > $(REC_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(REC_DIR)/picture.log; exit 1; }
+	test -s $(REC_DIR)/recovery.png
+	convert $(REC_DIR)/recovery.png -resize 900x -colors 64 -strip doc/images/dfe_top_recovery.png

@@ -12,6 +12,9 @@
 #   REC_REMOVED   optional: hold cells taken as removed (zero delay), a name
 #                 a line
 #   REC_CELLS     optional: cells to report, a name a line
+#   REC_RING_LEAD_PS optional: the ring inputs' minimum delay this much
+#                 lower for the ECO's own judgement (the functional mode)
+#   REC_PATH_PS   optional: see TAG.paths
 #   REC_OUT       folder for the reports
 #   REC_TAG       name of this session's reports (MODE_CORNER)
 #
@@ -20,11 +23,14 @@
 #                 the paths through its input, its delay at the early arrival
 #                 (rise, fall), the least setup slack through it, and its
 #                 span (from the pin driving its input to its loads), in ps
-#   TAG.ends      hold slack of every timed endpoint, a line each
-#   TAG.ends_setup setup slack of every timed endpoint
+#   TAG.ends      hold slack of every timed endpoint, a line each, as
+#                 sign-off reads it (before the lead and any removal)
+#   TAG.ends_setup setup slack of every timed endpoint, likewise
+#   TAG.judged    hold slack of every endpoint as the ECO judges it (with
+#                 the lead and the removals)
 #   TAG.paths     with REC_PATH_PS: the hold paths of the endpoints below
-#                 that slack, clocks expanded, with their nets
-#   TAG.worst     the least setup and hold slack
+#                 that slack as judged, clocks expanded, with their nets
+#   TAG.worst     the least setup and hold slack, as sign-off reads them
 
 proc rec_lines {path} {
   set handle [open $path]
@@ -42,6 +48,24 @@ read_sdc $::env(REC_SDC)
 
 set out $::env(REC_OUT)
 set tag $::env(REC_TAG)
+
+# Sign-off's reading, before anything of the ECO's own
+report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+  -format end -digits 3 > $out/$tag.ends
+report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+  -format end -digits 3 > $out/$tag.ends_setup
+set signoff_setup [worst_slack -max]
+set signoff_hold [worst_slack -min]
+
+# The ECO judges hold with the flow's lead on the ring inputs: their
+# minimum delay REC_RING_LEAD_PS lower than the SDC's, as in the flow's
+# repairs (flow/dfe_top/modes.tcl), since flat timing refers them to the
+# mean arrival of every rclk register of the hierarchy, the tiles' too, and
+# reads them up to about 40 ps tighter than the top's own timing does.
+if {[info exists ::env(REC_RING_LEAD_PS)] && $::env(REC_RING_LEAD_PS) ne ""} {
+  set_input_delay {*}[at_mean_arrival rclk] -min -$::env(REC_RING_LEAD_PS) \
+    [get_ports {ring_in_data[*] ring_in_valid}]
+}
 
 # A removed hold cell stands as a cell of no delay; its wires and the slew
 # that it drives stay as extracted
@@ -112,9 +136,7 @@ if {[info exists ::env(REC_CELLS)] && $::env(REC_CELLS) ne ""} {
 }
 
 report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-  -format end -digits 3 > $out/$tag.ends
-report_checks -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-  -format end -digits 3 > $out/$tag.ends_setup
+  -format end -digits 3 > $out/$tag.judged
 # The whole paths, clocks expanded, of the endpoints whose hold slack lies
 # below REC_PATH_PS, for the nets that they run on (eco/recovery/restore.py)
 if {[info exists ::env(REC_PATH_PS)] && $::env(REC_PATH_PS) ne ""} {
@@ -122,7 +144,7 @@ if {[info exists ::env(REC_PATH_PS)] && $::env(REC_PATH_PS) ne ""} {
     -endpoint_path_count 1 -format full_clock_expanded -fields {net} -digits 3 > $out/$tag.paths
 }
 set worst [open $out/$tag.worst w]
-puts $worst "setup [rec_ps [worst_slack -max]]"
-puts $worst "hold [rec_ps [worst_slack -min]]"
+puts $worst "setup [rec_ps $signoff_setup]"
+puts $worst "hold [rec_ps $signoff_hold]"
 close $worst
-puts "recovery: $tag setup [rec_ps [worst_slack -max]] hold [rec_ps [worst_slack -min]]"
+puts "recovery: $tag setup [rec_ps $signoff_setup] hold [rec_ps $signoff_hold] as sign-off reads it, hold [rec_ps [worst_slack -min]] as judged"
