@@ -19,6 +19,11 @@ the group's worst path. The first version counted the cell's delay alone,
 and the routed result lost up to 44 ps more than that at one endpoint,
 where a removed cell's wires had made a detour. Rounds end when one takes nothing.
 
+Hold cells on paths from the ring inputs stay (--keep-from): flat timing
+refers those inputs to the mean arrival of every rclk register of the
+hierarchy and reads them 40 to 57 ps tighter than the top's own timing
+(rec-top-2), so the top's timing cannot judge a removal there.
+
 The guard stands for what the cost leaves out: the driver before a removed
 cell then drives its loads over one new wire, and rerouted nets couple to
 their new neighbours.
@@ -27,6 +32,7 @@ their new neighbours.
 import argparse
 import collections
 import concurrent.futures
+import fnmatch
 import os
 import subprocess
 import sys
@@ -62,9 +68,11 @@ def read_cells(path):
     return found
 
 
-def hold_cells(netlist, lefs):
+def hold_cells(netlist, lefs, keep_from=()):
     """The hold cells of a netlist that may be removed, with the registers,
-    macro pins and ports that each one's logic ends at.
+    macro pins and ports that each one's logic ends at. A cell whose logic
+    starts at a port that matches one of keep_from (fnmatch patterns) is
+    kept: it is no candidate.
 
     Returns (instances, {name: frozenset of ends}).
     """
@@ -87,6 +95,34 @@ def hold_cells(netlist, lefs):
     def is_state(instance):
         return cell_classes.SEQUENTIAL.match(instances[instance][0]) is not None
 
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin, net in pins.items():
+            if pin in outputs_of.get(master, ()):
+                drivers[net] = name
+    inputs_set = set(inputs)
+
+    def starts(instance):
+        found, seen, todo = set(), {instance}, [instance]
+        while todo:
+            master, pins = instances[todo.pop()]
+            for pin, net in pins.items():
+                if pin in outputs_of.get(master, ()):
+                    continue
+                if net in inputs_set:
+                    found.add(f"port:{net}")
+                owner = drivers.get(net)
+                if owner is None or is_state(owner):
+                    continue
+                if owner not in seen:
+                    seen.add(owner)
+                    todo.append(owner)
+        return found
+
+    def kept(instance):
+        return any(fnmatch.fnmatchcase(start[len("port:"):], pattern)
+                   for start in starts(instance) for pattern in keep_from)
+
     def ends(instance):
         found, seen, todo = set(), {instance}, [instance]
         while todo:
@@ -103,7 +139,8 @@ def hold_cells(netlist, lefs):
     # A cell between two ports would join them in one net: it stays
     candidates = sorted(name for name, (master, pins) in instances.items()
                         if name.startswith("hold") and cell_classes.BUFFER.match(master)
-                        and set(pins) >= {"A", "Y"} and not (pins["A"] in inputs and pins["Y"] in outputs))
+                        and set(pins) >= {"A", "Y"} and not (pins["A"] in inputs and pins["Y"] in outputs)
+                        and not kept(name))
     if not candidates:
         sys.exit(f"choose: no hold cell in {netlist}")
     return instances, {name: ends(name) for name in candidates}
@@ -121,6 +158,8 @@ def main():
     parser.add_argument("--margin", type=float, required=True, help="hold slack kept at FF, ps")
     parser.add_argument("--guard", type=float, required=True, help="ps kept on top of the margin")
     parser.add_argument("--max-rounds", type=int, default=20)
+    parser.add_argument("--keep-from", nargs="*", default=[],
+                        help="ports (patterns) whose paths keep every hold cell")
     parser.add_argument("--ring-lead", nargs="*", default=[],
                         help="MODE=PS: the ring inputs' minimum delay this much lower in that mode (timing.tcl)")
     parser.add_argument("--out", required=True, help="the removed cells, a name a line")
@@ -131,7 +170,7 @@ def main():
         if not os.environ.get(name):
             sys.exit(f"choose: {name} is not set")
 
-    instances, ends_of = hold_cells(args.netlist, args.lef)
+    instances, ends_of = hold_cells(args.netlist, args.lef, args.keep_from)
     candidates = sorted(ends_of)
     modes = dict(item.split("=", 1) for item in args.modes)
     leads = dict(item.split("=", 1) for item in args.ring_lead)

@@ -54,6 +54,10 @@ REC_COUPLING_TOLERANCE_PS ?= 0.5
 # first run without it left ring_in_data[17] 31.2 ps short of hold in flat
 # timing at FF, where sign-off read every endpoint at +5.2 ps or more
 REC_RING_LEAD_PS ?= 40
+# Yet flat timing read ring_in_data[29] 57 ps tighter than the top's own
+# timing (rec-top-2: -3.0 ps in flat timing after two removals that the
+# lead allowed), so every hold buffer on a path from the ring inputs stays
+REC_KEEP_FROM ?= ring_in_*
 REC_SETUP_FLOOR_PS ?= $(ECO_SETUP_MARGIN_PS)
 
 REC_LEFS = $(ECO_LEFS) $(abspath $(REC_LANE_VIEWS)/dfe_lane.lef) $(ECO_SRAM_LEF)
@@ -89,7 +93,7 @@ $(REC_DIR)/start.stamp: FORCE
 	$(call eco_stamp,$(REC_START_INPUTS),$(REC_START) $(REC_LANE))
 
 $(REC_DIR)/choice.stamp: FORCE
-	$(call eco_stamp,$(REC_CHOICE_INPUTS),$(REC_HOLD_MARGIN_PS) $(REC_GUARD_PS) $(REC_RING_LEAD_PS))
+	$(call eco_stamp,$(REC_CHOICE_INPUTS),$(REC_HOLD_MARGIN_PS) $(REC_GUARD_PS) $(REC_RING_LEAD_PS) $(REC_KEEP_FROM))
 
 $(REC_DIR)/attempts.stamp: FORCE
 	$(call eco_stamp,$(REC_ATTEMPT_INPUTS),$(REC_HOLD_MARGIN_PS) $(REC_SETUP_FLOOR_PS) $(REC_COUPLING_TOLERANCE_PS) $(REC_RING_LEAD_PS) $(REC_LAYERS) $(REC_ATTEMPTS) $(REC_ROUTE_THREADS))
@@ -122,14 +126,14 @@ $(REC_DIR)/choice/removed.txt: $(REC_DIR)/start/start.spef $(REC_SEQ_LIBS) $(REC
 	  --netlist $(REC_START)/final.v --lef $(REC_LEFS) --work $(@D)/rounds \
 	  --modes func=$(REC_SDC_func) shift=$(REC_SDC_shift) --timer $(REC_TIMER) --script eco/recovery/timing.tcl \
 	  --threads $(shell expr $(REC_THREADS) / 2) --margin $(REC_HOLD_MARGIN_PS) --guard $(REC_GUARD_PS) \
-	  --ring-lead func=$(REC_RING_LEAD_PS) \
+	  --ring-lead func=$(REC_RING_LEAD_PS) --keep-from '$(REC_KEEP_FROM)' \
 	  --out $@.new --report $(@D)/report.txt > $(@D)/choose.log 2>&1 || { tail -20 $(@D)/choose.log; exit 1; }
 	@cat $(@D)/choose.log
 	mv $@.new $@
 
 # 3. Routed attempts
 $(REC_DIR)/final.def: $(REC_DIR)/choice/removed.txt $(REC_DIR)/attempts.stamp
-	@rm -f $@ $(REC_DIR)/attempts/accepted.txt
+	@rm -rf $@ $(REC_DIR)/attempts
 	REC_WORK=$(abspath $(REC_DIR)/attempts) REC_REMOVED=$(abspath $<) REC_ATTEMPTS=$(REC_ATTEMPTS) \
 	  REC_START_DEF=$(abspath $(REC_START)/final.def) REC_START_NETLIST=$(abspath $(REC_START)/final.v) \
 	  REC_START_SPEF=$(abspath $(REC_DIR)/start/start.spef) \
