@@ -229,9 +229,11 @@ Views and how to rebuild them
 -----------------------------
 
 ``make handoff`` builds the views of both levels, for the closed design,
-for the leakage-recovery ECO and for release 1.1's STEP reset value ECO,
-under ``build/handoff/LEVEL/DESIGN``, where LEVEL is ``dfe_lane`` or
-``dfe_top`` and DESIGN is ``closed``, ``eco`` or ``step``. It reads the
+for the leakage-recovery ECO, for release 1.1's STEP reset value ECO and
+for release 1.2's hold padding recovery, under
+``build/handoff/LEVEL/DESIGN``, where LEVEL is ``dfe_lane`` or ``dfe_top``
+and DESIGN is ``closed``, ``eco``, ``step`` or ``recovery`` (whose tile is
+release 1.1's). It reads the
 routed layouts where the flow leaves them, never runs the flow, and stops
 with the name of every input that is missing. On the build of the clean
 run of release 1.1 (commit 333ea53), the hand-off of commit afb0bad took
@@ -273,9 +275,10 @@ latency, with the same numbers.
 
 The variables name the inputs, so a hand-off can be built from other folders
 (``HANDOFF_LANE_CLOSED``, ``HANDOFF_TOP_CLOSED``, ``HANDOFF_LANE_ECO``,
-``HANDOFF_TOP_ECO``, ``HANDOFF_LANE_STEP``, ``HANDOFF_TOP_STEP``, and
-``HANDOFF_OUT`` for the result). ``HANDOFF_DESIGNS`` picks any of
-``closed``, ``eco`` and ``step`` (all three by default), and ``HANDOFF_LANE_MODES`` and
+``HANDOFF_TOP_ECO``, ``HANDOFF_LANE_STEP``, ``HANDOFF_TOP_STEP``,
+``HANDOFF_TOP_RECOVERY``, and ``HANDOFF_OUT`` for the result).
+``HANDOFF_DESIGNS`` picks any of ``closed``, ``eco``, ``step`` and
+``recovery`` (all four by default), and ``HANDOFF_LANE_MODES`` and
 ``HANDOFF_TOP_MODES`` the modes of the timing models (both by default).
 ``make handoff-fails`` shows that a hand-off without a tile's layout stops.
 
@@ -343,6 +346,47 @@ DESIGN ``step``. The ECO has its own sign-off configurations,
 ``dfe_lane_step`` and ``dfe_top_step``, with a ``[frozen]`` table against
 release 1.0's ECO layouts.
 
+Hold padding recovery (release 1.2)
+-----------------------------------
+
+Release 1.2 takes out hold buffers of the top that sign-off's timing shows
+to be unneeded, as a power and area ECO on release 1.1's top: 2,760 of
+its 8,286 hold buffers go, their nets are joined and routed again on M2 to
+M7, and every other cell, place and wire, the clock tree, the pins and the
+die stay (run record Hold padding recovery). Every path through a removed
+buffer keeps +10 ps of hold at FF in both modes, setup keeps +15 ps at SS,
+and the hold buffers on paths from the ring inputs all stay, since only
+flat timing judges those. Flat hold at FF is +2.9 ps at ``ring_in_valid``
+(release 1.1: +3.0 ps), an open item. The tile is release 1.1's, unchanged.
+
+For the chip, the top's outline, pins and LEF stay as released; its GDS,
+netlists, SPEF and Liberty models are replaced. ``make recovery-top``
+writes them under ``build/recovery/dfe_top``, and ``make handoff`` copies
+them under DESIGN ``recovery``, with release 1.1's tile beside them. The
+ECO has its own sign-off configuration, ``dfe_top_recovery``, with a
+``[frozen]`` table against release 1.1's top.
+
+The padding came from the flow's repair after detailed routing, which
+padded ends that already met its margin: replayed on the same layout, it
+put in 2,060 buffers as the flow runs it and 346 with the repair's option
+that keeps nothing in hand at ends that meet the margin (named in
+``tools/README.rst``), reaching the same +10 ps at every endpoint by its
+own timing. The flow
+stays as released, so that ``make`` rebuilds releases 1.0 and 1.1 byte for
+byte. The next implementation of the top takes the fix in its own flow:
+
+- give the repair after detailed routing that option
+  (``tools/hooks/top_route_repair.tcl``), and judge the result against
+  sign-off's timing rather than the router's;
+- time the routed top as sign-off does: the platform's via resistance on
+  the cut layers in the extraction, and the parasitics read before the
+  constraints, so that the port budgets' reference register is chosen on
+  the extracted tree (``eco/recovery/extract.tcl`` and ``timing.tcl``);
+- keep the ring inputs' 40 ps lead (``TOP_RING_INPUT_HOLD_LEAD``), which
+  only flat timing shows to be needed;
+- or run ``make recovery-top`` on the new top's routed layout, which needs
+  only its DEF, netlist and the tile's views.
+
 Open items
 ----------
 
@@ -351,7 +395,9 @@ Open items
   the block's port to a tile's synchronizer. Flat timing does: +158.9 ps
   at SS on the closed design, +149.1 ps on the ECO.
 - Hold margins are small at the top: +5.0 ps in sign-off (a scan hop in
-  shift mode at FF) and +3.0 ps in flat timing (``ring_in_valid`` at FF).
+  shift mode at FF) and +3.0 ps in flat timing (``ring_in_valid`` at FF),
+  in every release; release 1.2 keeps them (run record Hold padding
+  recovery).
 - The SRAMs have a typical timing view only, so every figure that rests on
   them is an estimate, and they carry a 10% derate.
 - The bump map is an estimate until the chip's is known.

@@ -1,6 +1,61 @@
 Larimar-DFE release notes
 =========================
 
+Release 1.2 (not yet released)
+------------------------------
+
+Release 1.2 is a power and area ECO on release 1.1's top: it removes 2,760
+of the top's 8,286 hold buffers that sign-off's timing shows to be
+unneeded, joins their nets and routes only those, and keeps every other
+cell, place and wire, the clock tree, the pins and the die (run record Hold
+padding recovery). The tile is release 1.1's. The cause of the padding is
+the flow's repair after detailed routing, which padded ends that already
+met its margin; the router's timing reads those paths within a few ps of
+sign-off, not 20 to 30 ps tighter as the release 1.1 records supposed. The
+flow stays as released, so releases 1.0 and 1.1 still rebuild byte for
+byte; the integration notes say how the next top takes the fix
+(Larimar-DFE integration, section Hold padding recovery).
+
+It adds:
+
+- ``make recovery-top``, the scripted ECO (``eco/recovery``): sign-off's
+  extraction and timing of the start, the choice of removals, routed
+  attempts that give back what the routed result refuses, the GDS, leakage,
+  changed layers, cell classes and the top's views.
+- ``make recovery-cause``, the replays of the flow's repair that show the
+  cause, and ``make recovery-agreement``, the ECO's timing against
+  sign-off's on every endpoint that repair padded.
+- ``make recovery-tile-padding``, the tile's unneeded hold buffers,
+  measured without changing the tile.
+- The sign-off configuration ``dfe_top_recovery``, ``make
+  recovery-checks`` with the own checks on the 1.2 top, the hand-off of
+  design ``recovery``, and a ``make signoff`` with seven configurations.
+
+What was run, at commit 4f4cb19 on the build of this session (rec-top-3):
+``signoff run signoff/dfe_top_recovery.toml --record`` gave SIGNOFF PASS with 30 checks (setup +52.4 ps, hold +5.5 ps, cell area 3,620.0 um2, power 160.85 mW, leakage 0.5322 mW), and ``make recovery-checks`` passed every own check with its bad case; flat hold at FF is +2.9 ps against release 1.1's +3.0 ps, a miss listed in ``signoff/pending``. What was not run:
+the clean ``make signoff`` from an empty build with all seven
+configurations, the hand-off with design ``recovery`` in it, and
+``signoff run --release`` on ``dfe_lane_step`` and ``dfe_top_recovery``.
+Until they pass, release 1.1 stays the latest release.
+
+Weaknesses of 1.2:
+
+- Flat timing reads the ring inputs 40 to 57 ps tighter than the top's own
+  timing, so the ECO cannot judge them and keeps all 322 hold buffers on
+  their paths; the least flat hold stays at the ring inputs, +2.9 ps at
+  ``ring_in_valid`` against release 1.1's +3.0 ps, moved by its
+  neighbours' new wires (a miss in ``signoff/pending``).
+- The choice counts a removed buffer's wires but not the lighter load of
+  the cell before it, which the routed attempts then find (127 removals
+  given back in rec-top-3).
+- An endpoint that no removal feeds may lose up to 0.5 ps to its
+  neighbours' new wires, never below its mode's least hold in the start.
+- The tile keeps its padding: 959 of its 2,621 hold buffers look unneeded
+  by the same choice, unrouted and alone (not in flat timing).
+- The layout check (``scripts/check_layout.py``) fails at the top on five
+  items in every release, for targets that it does not hold for the top;
+  the recovered top gives the same items as release 1.1's.
+
 Release 1.1
 -----------
 

@@ -116,12 +116,15 @@ routing pads the rest to +10 ps as before. top-route-11b tried a margin of
 0 ps, which left 8,936 hold buffers against 8,491 at -40 ps.
 
 The repair after detailed routing now puts in 2,168 buffers (85 before),
-1,123 of them on front-end inputs and 874 on scan hops, about one for each
-endpoint (top-route-14). It works on the router's own extraction, which
-reads hold on these paths 20 to 30 ps tighter than sign-off does: after
-top-route-11, sign-off read the front-end inputs at FF at a median of
-+39.8 ps and a least of +19.1 ps. We have not found the cause of that
-difference, and the front-end group grew by 647 buffers. This is open.
+1,123 of them on front-end inputs and 874 on scan hops, for 362 endpoints
+(top-route-14). This record first supposed that the router's extraction
+read those paths 20 to 30 ps tighter than sign-off does, since sign-off
+read the front-end inputs at FF at a median of +39.8 ps and a least of
++19.1 ps after top-route-11. The run record Hold padding recovery found
+otherwise: the router reads them within a few ps of sign-off, and the
+repair itself adds about four times what the margin needs, at ends that
+already meet it. Release 1.2 takes out the padding that sign-off's timing
+shows to be unneeded.
 
 Balance and ring inputs
 -----------------------

@@ -84,3 +84,8 @@ eco-lane-8,2026-12-24,333ea53,dfe_lane,ECO and whole sign-off in the clean make 
 eco-top-7,2026-12-24,333ea53,dfe_top,ECO and whole sign-off in the clean make signoff of release 1.1 (SIGNOFF PASS; figures as eco-top-5),54.9,0.0,5.0,,0,3797.9,44.93,28039
 step-lane-10,2026-12-24,333ea53,dfe_lane,STEP ECO and whole sign-off in the clean make signoff of release 1.1 (SIGNOFF PASS; as step-lane-9),19.4,0.0,16.0,,0,3761.6,,27894
 step-top-4,2026-12-24,333ea53,dfe_top,top sign-off over step-lane-10 in the clean make signoff of release 1.1 (SIGNOFF PASS; as step-top-3),54.9,0.0,5.0,,0,3797.9,44.93,28039
+rec-cause-1,2026-12-24,22e3243,dfe_top,replays of the repair after detailed routing on the pre-repair top (2060 buffers as the flow; 346 keeping nothing in hand),,,,,,,,
+rec-top-1,2026-12-24,22e3243,dfe_top,hold padding recovery ECO and trial sign-off (2826 removed); flat hold -31.2 ps at ring_in_data[17],52.4,0.0,5.2,,,,,25213
+rec-top-2,2026-12-24,7be6bb2,dfe_top,recovery ECO with the ring inputs' 40 ps lead (2748 removed); sign-off all but record; flat hold -3.0 ps at ring_in_data[29],52.6,0.0,5.0,,0,3620.8,,25291
+rec-top-3,2026-12-24,4f4cb19,dfe_top,recovery ECO keeping the ring inputs' hold buffers (2760 removed) and whole sign-off with --record (SIGNOFF PASS); flat hold +2.9 ps,52.4,0.0,5.5,,0,3620.0,,25279
+rec-lane-1,2026-12-24,22e3243,dfe_lane,tile padding measured by the recovery choice (959 of 2621 hold buffers unneeded; nothing changed),,,,,,,,

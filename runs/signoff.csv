@@ -79,6 +79,22 @@ dfe_top_eco,setup_slack_ns,0.05493
 dfe_top_eco,synth_cells,11877
 dfe_top_eco,timed_endpoints,24964
 dfe_top_eco,wire_length_um,615188
+dfe_top_recovery,bench_cycles,4562
+dfe_top_recovery,bench_latency_cycles,7
+dfe_top_recovery,bench_symbols_per_cycle,200
+dfe_top_recovery,cell_area_um2,3619.97
+dfe_top_recovery,core_area_um2,148268
+dfe_top_recovery,die_area_um2,152057
+dfe_top_recovery,excepted_endpoints,2158
+dfe_top_recovery,exceptions,9
+dfe_top_recovery,hold_slack_ns,0.005462
+dfe_top_recovery,max_delays_ns,0.941
+dfe_top_recovery,period_ns,0.941
+dfe_top_recovery,power_mw,160.85
+dfe_top_recovery,setup_slack_ns,0.052445
+dfe_top_recovery,synth_cells,11877
+dfe_top_recovery,timed_endpoints,24964
+dfe_top_recovery,wire_length_um,611827
 dfe_top_step,bench_cycles,4562
 dfe_top_step,bench_latency_cycles,7
 dfe_top_step,bench_symbols_per_cycle,200

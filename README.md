@@ -17,6 +17,48 @@ north, the front-end bus south and the FEC bus north, the ring west. Drawn by
 
 ## Status
 
+**Release 1.2 is in progress, not released.** It is a power and area ECO
+on release 1.1's top that takes out the hold buffers that sign-off's timing
+shows to be unneeded ([runs/recovery_eco.rst](runs/recovery_eco.rst)): the
+flow's repair after detailed routing padded endpoints that already met its
+margin, and the router reads those paths within a few ps of sign-off (not
+20 to 30 ps tighter, as the release 1.1 records supposed). `make
+recovery-top` removes 2,760 of the top's 8,286 hold buffers (5,526 left, against a
+target of at most 6,300), reroutes only their joined nets on M2 to M7, and
+keeps every other cell, place and wire, the clock tree and the pins. Its
+figures come from run rec-top-3 at commit 4f4cb19, on this session's build
+over release 1.1's tile:
+
+<img src="doc/images/dfe_top_recovery.png" width="720" alt="Recovered top">
+
+The rerouted nets (selected) and the fill in the removed buffers' places
+(highlighted), drawn by `make recovery-picture` in rec-top-3.
+
+| Figure | Release 1.1 top | Release 1.2 top (rec-top-3) |
+|---|---|---|
+| Hold buffers (front-end, scan, ring, other) | 8,286 (3,728, 2,414, 1,832, 312) | 5,526 (2,500, 1,353, 1,652, 21) |
+| Placed cells, cell area | 28,039, 3,797.9 um2 | 25,279, 3,620.0 um2 |
+| Setup at SS, hold at FF func / shift (sign-off) | +54.9 ps, +13.5 / +5.0 ps | +52.4 ps, +12.9 / +5.5 ps |
+| Flat setup at SS, hold at FF | +8.8 ps, +3.0 ps | +8.8 ps, +2.9 ps (**missed**: no thinner than +3.0 ps) |
+| Power, leakage at TT (sign-off) | 161.19 mW, 0.532 mW | 160.85 mW, 0.5322 mW |
+| Top's own cells' leakage at TT, SS | 13.52, 112.85 uW | 13.41, 111.26 uW |
+| RVT share, top and block | 98.4%, 80.5% | 98.2%, 80.3% |
+| `dfe_top_recovery` sign-off | | SIGNOFF PASS, 30 checks, `[frozen]` included |
+| Own checks (`make recovery-checks`) | | pass: flat timing, view check (+4.4 ps at most, bound +6), scan, four-state reset, Vt mix, layout check as release 1.1 |
+
+Flat hold at FF misses the target by 0.1 ps at `ring_in_valid`, whose path
+has no removal (its neighbours' new wires moved it); after three attempts
+it stands in `signoff/pending` with its figure and cause. The ECO's timing
+agrees with sign-off's within 0.001 ps at FF on all 2,064 endpoints that
+the repair after detailed routing padded, on both tops. The tile is not
+changed: by the same choice, 959 of its 2,621 hold buffers look unneeded
+(unrouted, and not in flat timing).
+
+Not yet run for 1.2: the clean `make signoff` with all seven
+configurations and the hand-off with design `recovery` in it, and
+`signoff run --release` on `dfe_lane_step` and `dfe_top_recovery`. Until
+they pass, release 1.1 below is the latest release.
+
 **Release 1.1 is commit 333ea53.** It changes the reset value of STEP from
 0xA888 to 0x9576, so that the floating taps settle without a register
 write, as a functional ECO on release 1.0's layouts
@@ -118,10 +160,10 @@ estimate).
 Open:
 
 - Hold margins at the top are thin: +5.0 ps in sign-off and +3.0 ps in flat
-  timing. The top keeps 8,286 hold buffers, 3,728 of them on the front-end
-  inputs, and the router's extraction reads those paths 20 to 30 ps tighter
-  than sign-off, for a reason not yet found
-  ([runs/hold_padding.rst](runs/hold_padding.rst)).
+  timing, in releases 1.1 and 1.2. The cause of release 1.1's 8,286 hold
+  buffers is found (the flow's repair after detailed routing, not the
+  router's extraction), and release 1.2's recovery of them is not yet
+  released ([runs/recovery_eco.rst](runs/recovery_eco.rst)).
 - Only flat timing bounds the raw resets from the block's ports to the
   tiles' synchronizers, since each level's constraints give them the whole
   941 ps from its own pins.
@@ -153,8 +195,9 @@ case, the equivalence of the placed tile with the RTL, and the early sign-off
 of both levels, the top's on the routed tile's views.
 
 `make signoff` rebuilds and signs off everything, release 1.0's four
-configurations and release 1.1's two, with sign-offs side by side within
-15 cores and one top sign-off at a time. Its clean run at commit 333ea53
+configurations, release 1.1's two and release 1.2's one, with sign-offs
+side by side within 15 cores and one top sign-off at a time; with release
+1.2 in it, it has not yet run from a clean checkout. Its clean run at commit 333ea53
 took 174 minutes, its last sign-off beside release runs, and the machine's
 memory in use peaked at 37.1 GB of 47. Add `SIGNOFF_FLAGS=--record` to
 renew `runs/signoff.csv`.
@@ -173,13 +216,15 @@ renew `runs/signoff.csv`.
 | `make scan-sim`, `xstate`, `vt-mix` (`LEVEL=dfe_lane` or `dfe_top`) | scan shift simulation, four-state reset check, Vt mix and utilization |
 | `make check-layout`, `check-layout-final` | the tile's floorplan and scan targets, placed or routed |
 | `make scan-sim-fails`, `xstate-fails`, `vt-mix-fails`, `check-layout-fails` | each own check on its bad case under `tests/cases/`, which must fail |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, closed and ECO, with a manifest |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, for each design (closed, eco, step, recovery), with a manifest |
 | `make cell-classes` | the routed levels' cells by class, and hold cells by endpoint group |
 | `make step-settle`, `ring-bench` | the STEP measurement and the ring's bad frames, on the reference model |
 | `make step-source`, `step-bench`, `step-settle-default` | release 1.1's patched copy of the sources, its bench runs, and the STEP sweep judging the new reset value |
 | `make step-eco-lane`, `step-lane`, `step-top` | release 1.1's patch on the routed tile, the tile's GDS and views, the top's merged GDS |
 | `make signoff-lane-step`, `signoff-top-step`, `step-checks` | release 1.1's sign-offs and own checks |
 | `make step-compare-fails`, `step-value`, `step-value-fails` | the patch against the released tile, and STEP after reset in the four-state run |
+| `make recovery-top`, `signoff-top-recovery`, `recovery-checks` | release 1.2's hold padding recovery on release 1.1's top, its sign-off and own checks |
+| `make recovery-cause`, `recovery-agreement`, `recovery-tile-padding`, `recovery-picture` | the replays of the flow's repair, the ECO's timing against sign-off's, the tile's padding measured, the picture |
 | `make bump-sources` | the top's bump feed points for the drop analysis (`signoff/dfe_top.bumps.toml`) |
 | `make num-taps` | the tile synthesized for one, two and three floating taps |
 | `make pictures` | the small layout pictures under `doc/images/` |
@@ -193,7 +238,8 @@ level; only its SIGNOFF PASS counts as signed off. The flow's own tools
 (synthesis, place and route, simulation, equivalence) are named, with their
 versions and the steps they run, in [tools/README.rst](tools/README.rst); the
 rest of the project reaches them only through `tools/`. Open tools do the rest:
-OpenROAD-flow-scripts around the layout tool, OpenROAD for pictures, OpenSTA
+OpenROAD-flow-scripts around the layout tool, OpenROAD for pictures and for
+the recovery ECO's extraction and timing, OpenSTA
 for flat timing, KLayout for the GDS merge, Verilator for the sign-off
 testbench runs, ImageMagick for the small pictures, and Python 3.
 
@@ -206,7 +252,7 @@ testbench runs, ImageMagick for the small pictures, and Python 3.
 - [doc/design_review.rst](doc/design_review.rst): the review table, each
   finding with the test or run that covers it.
 - [doc/integration.rst](doc/integration.rst): what chip integration needs.
-- [doc/release_notes.rst](doc/release_notes.rst): what release 1.0 holds, its
-  known weaknesses and what was not run.
+- [doc/release_notes.rst](doc/release_notes.rst): what each release holds,
+  its known weaknesses and what was not run.
 - [runs/](runs/): the table of runs (`runs.csv`), a record of each run that
   decided something, and the sign-off figures (`signoff.csv`).
