@@ -32,9 +32,10 @@ It adds:
   design ``recovery``, and a ``make signoff`` with seven configurations.
 
 What was run, at commit 4f4cb19 on the build of this session (rec-top-3):
-``signoff run signoff/dfe_top_recovery.toml --record`` gave SIGNOFF PASS with 30 checks (setup +52.4 ps, hold +5.5 ps, cell area 3,620.0 um2, power 160.85 mW, leakage 0.5322 mW), and ``make recovery-checks`` passed every own check with its bad case; flat hold at FF is +2.9 ps against release 1.1's +3.0 ps, a miss listed in ``signoff/pending``. What was not run:
-the clean ``make signoff`` from an empty build with all seven
-configurations, the hand-off with design ``recovery`` in it, and
+``signoff run signoff/dfe_top_recovery.toml --record`` gave SIGNOFF PASS with 30 checks (setup +52.4 ps, hold +5.5 ps, cell area 3,620.0 um2, power 160.85 mW, leakage 0.5322 mW), and ``make recovery-checks`` passed every own check with its bad case; flat hold at FF is +2.9 ps against release 1.1's +3.0 ps, a miss listed in ``signoff/pending``. ``make handoff``
+with design ``recovery`` ran on the same build at commit 0292106 (120
+files). What was not run: the clean ``make signoff`` from an empty build
+with all seven configurations and the hand-off in it, and
 ``signoff run --release`` on ``dfe_lane_step`` and ``dfe_top_recovery``.
 Until they pass, release 1.1 stays the latest release.
 

@@ -54,8 +54,9 @@ the repair after detailed routing padded, on both tops. The tile is not
 changed: by the same choice, 959 of its 2,621 hold buffers look unneeded
 (unrouted, and not in flat timing).
 
-Not yet run for 1.2: the clean `make signoff` with all seven
-configurations and the hand-off with design `recovery` in it, and
+`make handoff` with design `recovery` ran on this session's build at
+commit 0292106 (120 files, 1,838.8 MB). Not yet run for 1.2: the clean
+`make signoff` with all seven configurations and the hand-off in it, and
 `signoff run --release` on `dfe_lane_step` and `dfe_top_recovery`. Until
 they pass, release 1.1 below is the latest release.
 
