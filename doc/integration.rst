@@ -102,20 +102,11 @@ An output is settled by the arrival plus the period less its budget, so
 only after the arrival of the edge that launches it.
 
 The tile's own views are handed over too, for flat timing of the top. Its
-budgets count in the same way from the tile's mean register arrival, which
-the top's tree places at the top's. In lane-route-5 that arrival is 239 ps
-(SS), 177 ps (TT) and 141 ps (FF) for dclk, and 119, 85 and 65 ps for rclk,
-from the tile's pins.
-
-=============================== ===== ====== ============ ============
-Tile ports                      Dir   Clock  Setup budget Hold budget
-=============================== ===== ====== ============ ============
-``smp_data``, ``smp_valid``     in    dclk   250 ps       20 ps
-``dec_data``, ``dec_valid``     out   dclk   250 ps       0
-``scan_in``, ``scan_en``        in    dclk   250 ps       20 ps
-``scan_out``                    out   dclk   250 ps       0
-``ring_*``                      both  rclk   3.6 ns       0
-=============================== ===== ====== ============ ============
+budgets are those of the Larimar-DFE specification, section Tile port
+budgets, and count in the same way from the tile's mean register arrival,
+which the top's tree places at the top's. In lane-route-5 that arrival is
+239 ps (SS), 177 ps (TT) and 141 ps (FF) for dclk, and 119, 85 and 65 ps for
+rclk, from the tile's pins.
 
 Supplies and static drop
 ------------------------
@@ -166,10 +157,13 @@ Reset of one domain.
 At power-up both domains hold defaults, and each ring node sends them to its
 dclk copies before the lanes run. A lane node takes INIT's four rclk cycles and
 then 9 + 2 x ``NUM_TAPS`` transfers of six rclk cycles (START, the registers
-with a copy and READY). With ``NUM_TAPS`` = 1, as built, that is 70 rclk
-cycles, or 0.56 us, after the tile's rclk domain leaves reset, with dclk
-running. The top's node needs 22 cycles. Blocks sent on ``fe_*`` before the
-lanes run are dropped and leave with ``fec_valid`` low.
+with a copy and READY). The lanes run from the third dclk edge after READY's
+request, 4 + 6 x (8 + 2 x ``NUM_TAPS``) rclk cycles after the tile's rclk
+domain leaves reset, and the node takes frames once READY's transfer has
+ended. With ``NUM_TAPS`` = 1, as built, that is 64 rclk cycles (0.51 us) for
+the lanes and 70 (0.56 us) for the node, with dclk running. The top's node
+needs 22 cycles. Blocks sent on ``fe_*`` before the lanes run are dropped and
+leave with ``fec_valid`` low.
 
 Register ring
 -------------
@@ -191,9 +185,10 @@ The ring.
 
 In release 1.0, software must write STEP before it relies on the floating
 taps, because with its reset value (0xA888) no tap settles on the lines that
-we measured. Release 1.1 resets STEP to 0x9576, with which the taps settled
-on every line of the measurement, and software may still write STEP to tune
-the steps (Larimar-DFE specification, section Adaptation).
+we measured. Release 1.1 resets STEP to 0x9576, with which a tap placed at
+its reflection settled on every line of the measurement, and software may
+still write STEP to tune the steps (Larimar-DFE specification, section
+Adaptation).
 
 Test mode and scan
 ------------------

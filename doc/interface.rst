@@ -117,7 +117,8 @@ each, so the latency is seven.
 
 In reset every register of the pipeline and of the adaptation pipeline clears
 to 0 (samples, y, pairs, maps, decisions, history, terms, sums and valid bits),
-and the accumulators take their defaults.
+and each accumulator takes its register's reset value as a forced load does
+(``{value, 12'b0}``; ``acc_frac`` 0 and ``doff_acc`` the reset offset).
 
 Valid bits
 ~~~~~~~~~~
@@ -382,7 +383,8 @@ Address  Name         Bits      Reset   Kind       Meaning
 ======== ============ ========= ======= ========== ==========================================
 
 A write of CAP_ADDR, or a read of CAP_WORDi, while the capture fills or runs
-(as the rclk side sees it) returns the error bit and does nothing.
+(as the root sees it, through a two-flop rclk synchronizer of the capture's FILL
+and RUN states) returns the error bit and does nothing.
 
 The node state machine
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -405,8 +407,9 @@ CONFIRM     Three cycles. If ``ready_s2`` is 0 in any of them, every rclk regist
             takes its reset value and the machine goes to LOAD; after the third
             it goes to IDLE.
 LOAD        Sends, one transfer each, START, every register that has a copy in
-            address order, and READY. After READY's transfer, goes to IDLE if
-            ``ready_s2`` is 1, else starts LOAD again.
+            address order, and READY. Its first transfer starts at the edge that
+            enters LOAD. After READY's transfer, goes to IDLE if ``ready_s2`` is
+            1, else starts LOAD again.
 IDLE        If ``ready_s2`` is 0 the dclk domain was reset: the top clears its
             capture start bit, and the machine goes to LOAD. Otherwise takes
             frames; a write to a copy, a command or CAP_ADDR starts a transfer.
@@ -452,9 +455,11 @@ frames are lost.
 Event                        Outcome
 ============================ ============================================================
 Power-up (both resets)       Both domains hold defaults. INIT sees ``ready_s2`` at 0 and
-                             LOAD sends the defaults; the lanes run once READY lands,
-                             about 4 + 6 (9 + 2 NUM_TAPS) rclk cycles after rclk leaves reset
-                             (82 with two taps).
+                             LOAD sends the defaults. The lanes run from the third dclk
+                             edge after READY's request, 4 + 6 (8 + 2 NUM_TAPS) rclk
+                             cycles after the tile's rclk domain leaves reset (64 with one
+                             tap), and the node takes frames 4 + 6 (9 + 2 NUM_TAPS)
+                             cycles after it (70).
 ``drst_n`` alone             The copies, accumulators and pipeline take their defaults and
                              the lane stops (``cfg_ready`` 0). The rclk side sees
                              ``ready_s2`` fall and LOAD sends every register again, so
@@ -470,9 +475,12 @@ reload                       ``drst_n`` comes during LOAD, READY does not set
                              ``cfg_ready`` (``loading`` was cleared) and LOAD starts
                              again. If ``rrst_n`` comes during LOAD, INIT finds
                              ``ready_s2`` at 0 and LOAD sends the defaults. If
-                             ``drst_n`` comes during READBACK or CONFIRM, the rclk
+                             ``drst_n`` comes during READBACK or CONFIRM and
+                             ``ready_s2`` falls before CONFIRM ends, the rclk
                              registers take their defaults and LOAD sends them, so
-                             both domains hold defaults.
+                             both domains hold defaults. If it falls later, IDLE sees
+                             it and LOAD sends the values read back, as after
+                             ``drst_n`` alone.
 ============================ ============================================================
 
 Meeting requests

@@ -61,7 +61,8 @@ Release 1.1
 -----------
 
 Release 1.1 is commit 333ea53. It changes the reset value of STEP from 0xA888 to 0x9576, with
-which the floating taps settle on every line that was measured
+which a floating tap placed at its reflection settles on every line that
+was measured
 (Larimar-DFE specification, section Adaptation). It is a functional ECO on
 release 1.0's layouts: the tile after its leakage recovery gets new cones
 for the 24 registers whose reset value changes (12 bits of the rclk register

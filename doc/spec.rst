@@ -96,7 +96,7 @@ candidate blocks, one for each value of the previous block's last decision,
 and the h1 select picks one.
 
 Valid bits travel with their block on flip-flops that are clocked every cycle
-and are never gated. Only the data registers are loaded on valid. An invalid
+and are never gated. Only the T0 sample register is loaded on valid. An invalid
 block is still decided and enters the history, since the pipeline advances
 every cycle, but it leaves with ``dec_valid`` low and never updates the
 adaptation. The reference model and the testbench keep the same history. When the lane stops, every valid bit in flight clears at once
@@ -150,6 +150,11 @@ largest step that settled on every seed of every line, and 0x9576 settled in
 all 24 cases of the measurement (run record Amplitude step of the floating
 taps). With release 1.0 software must write STEP before it relies on the
 floating taps.
+
+A tap follows a reflection only within about one UI of its position and never
+searches the delay range. Software places each tap at its reflection's integer
+delay with phase 4 (TAPt_POS), as the measurement did, before it relies on the
+tap.
 
 Software can still tune every field of STEP. A larger step shortens the
 pull-in at the cost of a wider swing, so on a cleaner line than the one
@@ -240,7 +245,9 @@ Software reads a capture as follows:
 
 1. Write CAP_CTRL with the lane in bits [6:4] and the start bit set. The delay
    line fills for seven cycles, and then one word is written a cycle.
-2. Write SNAP and read S_CAP, until it reads 3 (done).
+2. Write SNAP and read S_CAP, until it reads 3 (done). If S_CAP reads 0, a
+   dclk reset has ended the capture and cleared its start bit, so start again
+   at step 1.
 3. For each word, write CAP_ADDR and, once its transfer has ended, read
    CAP_WORD0 to CAP_WORD15.
 4. Write CAP_CTRL with the start bit clear before the next capture.
@@ -438,9 +445,10 @@ Every port budget counts from the mean clock arrival at the level's registers
 (section Port budgets and the neighbours' clock latency). Every tile port is
 registered. The only crossings between dclk and rclk are the channels of the
 ring nodes (request, acknowledge, ready flag, holding, snapshot and fetch
-registers). The holding registers are read two dclk cycles after the request
-is seen, so each crossing path is bounded to one dclk period without a hold
-check. The reset ports reach only their synchronizers.
+registers) and the capture's busy flag (FILL or RUN), which the root takes
+through a two-flop rclk synchronizer. The holding registers are read two dclk
+cycles after the request is seen, so each crossing path is bounded to one dclk
+period without a hold check. The reset ports reach only their synchronizers.
 
 SLVT stays at or below 35% of the cells at every level, and the leakage-recovery
 ECO raises RVT to 30% or more in the tile and in the top. The loop stages cannot
@@ -600,26 +608,32 @@ Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
 The tile's port budgets follow from the top's stages that drive and take its
-ports. All of them count from the mean register arrival, which is the same at
-both levels. Hold budgets are 0, so each level repairs hold against its own
-port registers.
+ports. Each pipeline stage between a top register and a tile register is
+941 - 30 = 911 ps long, and every budget counts from the mean register
+arrival, which is the same at both levels. The tile's functional constraints
+hold these budgets. In mode ``shift`` every port gets 40% of the 10 ns test
+period instead, with no hold budget.
 
-============ =================== ===================================== =======================================
-Tile port    Budget in the tile  Top's part                            Tile's part
-============ =================== ===================================== =======================================
-``smp_*``    input, 300 ps       feeder to the tile pin, about 15 um,  611 ps from the pin to T0, with setup
-                                 about 120 ps
-``dec_*``    output, 500 ps      pin to the output strip, about 110    411 ps from T4 to the pin, about
-                                 um over the SRAM band, about 220 ps   110 ps used
-``ring_*``   input and output,   a hop of 12 um between tiles, about   4.2 ns each way, a few hundred ps used
-             3.6 ns              0.3 ns of the 8 ns in all
-``scan_*``   40% of the period   a top flop to the first tile flop     in mode ``shift`` only
-============ =================== ===================================== =======================================
+============================ ===== ====== ============ =========== ==============================================
+Tile ports                   Dir   Clock  Setup budget Hold budget Top's part
+============================ ===== ====== ============ =========== ==============================================
+``smp_data``, ``smp_valid``  in    dclk   250 ps       20 ps       feeder flop and up to 30 um of wire to the pin
+``dec_data``, ``dec_valid``  out   dclk   250 ps       0           up to 125 um over the SRAMs to the output strip
+``scan_in``, ``scan_en``     in    dclk   250 ps       20 ps       the top's flops that lengthen each chain
+``scan_out``                 out   dclk   250 ps       0           the top's scan port
+``ring_*``                   both  rclk   3.6 ns       0           a hop of at most 12 um between tiles
+============================ ===== ====== ============ =========== ==============================================
 
-The output side gets the larger share, because the decisions travel about
-110 um from the tile's north edge to the output strip, while the feeder sits
-right under the tile. The ring budgets are those of the top's ring ports, and
-a hop uses a small part of them.
+Each pipeline port leaves the tile 911 - 250 = 661 ps, for the test mode
+gating and T0's setup behind ``smp_*`` and from T4's clock to the pin ahead
+of ``dec_*``. The hold budget of 20 ps on the inputs is the feeder's
+clock-to-output at FF (24 ps for SLVT with derate), rounded down, and the
+outputs take no hold credit outside.
+
+Each ring port gets the top's 3.6 ns, which leaves 4.2 ns inside the tile.
+This does not by itself cover a hop between tiles: a hop has
+8,000 - 200 = 7,800 ps, and 4.2 + 0.3 + 4.2 ns for the two tiles and the
+channel is more. The top's sign-off and flat timing time each hop.
 
 Port budgets and the neighbours' clock latency
 ----------------------------------------------

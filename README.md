@@ -61,8 +61,8 @@ commit 0292106 (120 files, 1,838.8 MB). Not yet run for 1.2: the clean
 they pass, release 1.1 below is the latest release.
 
 **Release 1.1 is commit 333ea53.** It changes the reset value of STEP from
-0xA888 to 0x9576, so that the floating taps settle without a register
-write, as a functional ECO on release 1.0's layouts
+0xA888 to 0x9576, so that a floating tap placed at its reflection settles
+without a STEP write, as a functional ECO on release 1.0's layouts
 ([runs/step_eco.rst](runs/step_eco.rst), [runs/step_function.rst](runs/step_function.rst)).
 The tile after its leakage recovery gets new cones for the 24 registers
 whose reset value changes, placed beside them, repaired for slew and hold,
