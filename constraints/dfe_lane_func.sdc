@@ -47,7 +47,9 @@ set_load 4 [all_outputs]
 #          ring_in register in one rclk cycle, 8000 - 200 = 7800 ps, through
 #          a channel of at most 12 um. Each side is given the same 3600 ps
 #          outside that the top's ring ports have, leaving 4200 ps inside
-#          each tile and 300 ps for the channel.
+#          each tile and 300 ps for the channel. These budgets alone do not
+#          guarantee a hop, since 4200 + 300 + 4200 = 8700 ps is more than
+#          7800 ps. The top's sign-off and the flat timing time each hop.
 source /opt/signoff/sdc.tcl
 set dclk_edge [at_mean_arrival dclk]
 set rclk_edge [at_mean_arrival rclk]
@@ -84,9 +86,13 @@ set_false_path -hold -from [get_clocks rclk] -to [get_clocks dclk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks dclk] -to [get_clocks rclk]
 
-# The raw resets are asynchronous and reach only the synchronizers' clear
-# pins, and the release is synchronized there. One dclk period bounds the
-# wire, and hold does not apply.
+# The raw resets are asynchronous, and in this mode they reach only the
+# first flop of a two-flop synchronizer on their own clock, whose second flop
+# takes up a metastable sample. One dclk period bounds the wire, and hold
+# does not apply. The first flops time the raw resets as data, so each gets an
+# arrival at its own clock's edge, or those endpoints count as unconstrained.
+set_input_delay 0 -clock dclk [get_ports drst_n]
+set_input_delay 0 -clock rclk [get_ports rrst_n]
 set reset_inputs [get_ports {drst_n rrst_n}]
 set_max_delay 941 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

@@ -72,9 +72,10 @@ set_false_path -hold -from [get_clocks rclk] -to [get_clocks dclk]
 set_max_delay 941 -ignore_clock_latency -from [get_clocks dclk] -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks dclk] -to [get_clocks rclk]
 
-# The raw resets are asynchronous and reach only synchronizers' clear pins,
-# the top's and the tiles' own, and the release is synchronized there. One
-# dclk period bounds the wire, and hold does not apply.
+# The raw resets are asynchronous, and in this mode they reach only the
+# first flop of a synchronizer on their own clock, four flops at the top and
+# two in each tile, whose later flops take up a metastable sample. One dclk
+# period bounds the wire, and hold does not apply.
 # The tiles' views time their reset pins as data, so the raw resets also get
 # an arrival at the clock edge, or those pins count as unconstrained.
 set_input_delay 0 -clock dclk [get_ports drst_n]

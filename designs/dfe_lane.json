@@ -69,7 +69,8 @@
       "+test=saturate",
       "+test=ring",
       "+test=disable",
-      "+test=force"
+      "+test=force",
+      "+test=default_step"
     ],
     "timescale": "1ns/1ps"
   },

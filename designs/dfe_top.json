@@ -74,7 +74,13 @@
       "+test=resets",
       "+test=ring",
       "+test=gaps",
-      "+test=disable"
+      "+test=disable",
+      "+test=reset_phases",
+      "+test=fetch_resets +round=0",
+      "+test=default_step",
+      "+test=default_step_noise",
+      "+test=default_step_reflection",
+      "+test=step_resets"
     ],
     "timescale": "1ns/1ps"
   },

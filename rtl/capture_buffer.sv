@@ -246,17 +246,18 @@ module capture_buffer
 
   assign fetch_take = fetch_load & read_taken & !cap_busy;
 
+  // The fetch register has no reset and keeps its word through a dclk reset,
+  // because a CAP_ADDR transfer acknowledged before the reset still finishes
+  // from it.
   clock_gate u_fetch_gate (
     .clk        (dclk),
-    .enable     (fetch_take | !d_rst_n),
+    .enable     (fetch_take & d_rst_n),
     .test_enable(scan_en),
     .gclk       (fetch_clk)
   );
 
   always_ff @(posedge fetch_clk) begin
-    if (!d_rst_n) begin
-      fetch_word <= '0;
-    end else if (read_high) begin
+    if (read_high) begin
       fetch_word <= pair1_rdata;
     end else begin
       fetch_word <= pair0_rdata;

@@ -289,14 +289,11 @@ module lane_node
     assign force_pos[t] = load & (hold_addr == LA_TAP0 + ADDR_W'(2 * t + 1));
   end
 
-  // Snapshot hold register, on the copy clock
+  // Snapshot hold register, on the copy clock. It keeps its value through a
+  // dclk reset, because a SNAP transfer acknowledged before the reset still
+  // finishes from it.
   always_ff @(posedge copy_clk) begin
-    if (!d_rst_n) begin
-      snap_h1 <= '0;
-      snap_level <= '0;
-      snap_amp <= '0;
-      snap_pos <= '0;
-    end else if (hold_addr == LA_SNAP) begin
+    if (d_rst_n && hold_addr == LA_SNAP) begin
       snap_h1 <= live_h1;
       snap_level <= live_level;
       snap_amp <= live_amp;

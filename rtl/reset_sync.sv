@@ -1,4 +1,4 @@
-// Reset synchronizer: asynchronous assertion, synchronous release
+// Reset synchronizer: assertion and release both on the clock
 module reset_sync #(
   parameter int STAGES = 2
 ) (
@@ -10,14 +10,12 @@ module reset_sync #(
 
   logic [STAGES-1:0] stage;
 
-  // These are the only flip-flops with an asynchronous reset, and the only ones
-  // left off the scan chains. In test mode the port drives the reset directly.
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage <= '0;
-    end else begin
-      stage <= {stage[STAGES-2:0], 1'b1};
-    end
+  // The raw reset enters the first stage only, so the registers behind the
+  // last stage see it change at a clock edge and never inside their setup
+  // window. These stages must stay off the scan chains. In test mode the port
+  // drives the reset directly.
+  always_ff @(posedge clk) begin
+    stage <= {stage[STAGES-2:0], rst_n_in};
   end
 
   // Bypass built from kit cells for the same reason as the test clock mux
@@ -35,5 +33,13 @@ module reset_sync #(
     .B2(scan_mode_n),
     .Y (rst_n_out)
   );
+
+  // With scan_mode at 0 the reset changes only at a rising clock edge. The
+  // first check samples the clock as it was just before each change of the
+  // reset, which is 1 for a change while the clock is high or as it falls.
+  // The second compares the reset at each rising edge with its value at the
+  // falling edge before, for a change while the clock is low.
+  steady_while_high : assert property (@(rst_n_out) disable iff (scan_mode !== 1'b0) !clk);
+  steady_while_low : assert property (@(clk) disable iff (scan_mode !== 1'b0) !clk |-> rst_n_out === $past(rst_n_out));
 
 endmodule

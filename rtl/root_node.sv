@@ -195,11 +195,10 @@ module root_node
   assign fetch_load = load_next & (hold_addr == RA_CAP_ADDR);
   assign fetch_addr = hold_data;
 
-  // Snapshot hold register, on the copy clock
+  // Snapshot hold register, on the copy clock. It keeps its value through a
+  // dclk reset, as the lanes' does.
   always_ff @(posedge copy_clk) begin
-    if (!d_rst_n) begin
-      snap_state <= '0;
-    end else if (hold_addr == RA_SNAP) begin
+    if (d_rst_n && hold_addr == RA_SNAP) begin
       snap_state <= cap_state;
     end
   end

@@ -2,6 +2,7 @@
 #
 #   make step-settle | step-settle-fails
 #   make ring-bench | ring-bench-fails
+#   make fetch-bench | fetch-bench-fails
 
 ifndef check_simulate
 include tools/checks_tools.mk
@@ -83,3 +84,43 @@ ring-bench-fails:
 	  else echo "the $$level ring run failed, but not on ring_out_data"; status=1; fi; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "ring-bench rejects the bad model, as it must"; fi; exit $$status
+
+# Snapshots and fetches across a dclk reset
+# The sign-off bench runs round 0 of the top's fetch_resets; the other rounds
+# take the remaining rclk cycles and dclk phases, here in the simulator.
+FETCH_ROUNDS := 1 2 3
+FETCH_RTL ?= $(RING_RTL)
+FETCH_BENCH = $(RING_CELLS) tb/models/fakeram_256x128.v $(FETCH_RTL) model/dfe_lane_model.sv \
+  model/top_root_model.sv model/dfe_top_model.sv tb/top_channel.sv tb/dfe_top_tb.sv
+FETCH_LOGS = $(foreach round,$(FETCH_ROUNDS),$(SPEC_OUT)/fetch/round$(round).log)
+
+.PHONY: fetch-bench fetch-bench-fails
+fetch-bench:
+	@mkdir -p $(SPEC_OUT)/fetch
+	@printf '%s\n' $(abspath $(FETCH_BENCH)) > $(SPEC_OUT)/fetch/files.f
+	@status=0; \
+	for round in $(FETCH_ROUNDS); do \
+	  log=$(SPEC_OUT)/fetch/round$$round.log; \
+	  if $(call check_simulate,$(SPEC_OUT)/fetch/files.f,dfe_top_tb,$$log,,+test=fetch_resets +round=$$round +period_ns=0.941) \
+	    && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "fetch-bench round $$round PASS"; \
+	  else tail -3 $$log; echo "fetch-bench round $$round FAIL"; status=1; fi; \
+	done; exit $$status
+
+# The same rounds on a capture buffer whose fetch register clears in a dclk
+# reset, as before the reset mend: at least one round must fail on a fetched
+# word.
+FETCH_BAD_BUFFER := $(SPEC_OUT)/fetch/bad/capture_buffer.sv
+
+fetch-bench-fails:
+	@mkdir -p $(dir $(FETCH_BAD_BUFFER))
+	sed -e 's/(fetch_take & d_rst_n)/(fetch_take | !d_rst_n)/' \
+	  -e 's/^    if (read_high) begin$$/    if (!d_rst_n) begin\n      fetch_word <= '"'"'0;\n    end else if (read_high) begin/' \
+	  rtl/capture_buffer.sv > $(FETCH_BAD_BUFFER)
+	@grep -q "fetch_word <= '0" $(FETCH_BAD_BUFFER) && grep -q 'fetch_take | !d_rst_n' $(FETCH_BAD_BUFFER) \
+	  || { echo "fetch-bench-fails: the capture buffer was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) fetch-bench SPEC_OUT=$(SPEC_OUT)/fetch/bad \
+	  FETCH_RTL="$(patsubst rtl/capture_buffer.sv,$(FETCH_BAD_BUFFER),$(RING_RTL))" > $(SPEC_OUT)/fetch/bad.txt 2>&1; then \
+	  cat $(SPEC_OUT)/fetch/bad.txt; echo "fetch-bench passed on the bad capture buffer"; exit 1; fi
+	@grep -h -m1 'capture word\|ring_out_data' $(SPEC_OUT)/fetch/bad/fetch/round*.log \
+	  || { cat $(SPEC_OUT)/fetch/bad.txt; echo "fetch-bench failed, but not on a fetched word"; exit 1; }
+	@echo "fetch-bench rejects the bad capture buffer, as it must"

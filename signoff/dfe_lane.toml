@@ -49,14 +49,14 @@ scheme = "reset"
 from = ["drst_n"]
 to = ["u_dclk_reset.stage"]
 modes = ["func"]
-reason = "the raw dclk reset clears its two-stage reset synchronizer asynchronously, and the release leaves it on dclk"
+reason = "the raw dclk reset enters only the first stage of its two-stage reset synchronizer on dclk, so both its assertion and its release leave the last stage on a dclk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rrst_n"]
 to = ["u_rclk_reset.stage"]
 modes = ["func"]
-reason = "the raw rclk reset clears its two-stage reset synchronizer asynchronously, and the release leaves it on rclk"
+reason = "the raw rclk reset enters only the first stage of its two-stage reset synchronizer on rclk, so both its assertion and its release leave the last stage on an rclk edge"
 
 # In test mode the reset synchronizers are bypassed and the reset ports drive
 # every register's reset directly (Larimar-DFE interface, section Test mode).

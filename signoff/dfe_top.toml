@@ -60,14 +60,14 @@ scheme = "reset"
 from = ["drst_n"]
 to = ["u_dclk_reset.stage"]
 modes = ["func"]
-reason = "the raw dclk reset clears the top's four-stage reset synchronizer asynchronously, and the release leaves it on dclk"
+reason = "the raw dclk reset enters only the first stage of the top's four-stage reset synchronizer on dclk, so both its assertion and its release leave the last stage on a dclk edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rrst_n"]
 to = ["u_rclk_reset.stage"]
 modes = ["func"]
-reason = "the raw rclk reset clears the top's four-stage reset synchronizer asynchronously, and the release leaves it on rclk"
+reason = "the raw rclk reset enters only the first stage of the top's four-stage reset synchronizer on rclk, so both its assertion and its release leave the last stage on an rclk edge"
 
 [[crossing]]
 scheme = "other"

@@ -5,8 +5,10 @@ module xstate_tb;
 
   localparam real DCLK_HALF_NS = 0.47;
   localparam real RCLK_HALF_NS = 4.0;
-  localparam int RESET_RCLK_CYCLES = 6;
-  localparam int ACTED_RCLK_CYCLES = 2;
+  // The top's synchronizers take four edges to assert the reset, and the
+  // registers clear at the fifth.
+  localparam int RESET_RCLK_CYCLES = 10;
+  localparam int ACTED_RCLK_CYCLES = 5;
   localparam int RUN_DCLK_CYCLES = 1800;
   localparam int FRAME_GAP_RCLK = 9;
 `ifdef LEVEL_TOP
