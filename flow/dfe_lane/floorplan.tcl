@@ -8,16 +8,15 @@ set dbu [$block getDbUnitsPerMicron]
 # Scan flops
 # Every plain flop becomes its scan twin under the same name, with SE on
 # scan_en. SI stays open until the chains are stitched after the first
-# placement. The reset synchronizers' flops have an asynchronous clear, have
-# no twin and stay. odb swaps masters only between cells of the same pins,
-# so each flop is made anew.
+# placement. The reset synchronizers' flops get no twin and stay. odb swaps
+# masters only between cells of the same pins, so each flop is made anew.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [string match ICG* [$master getName]]} continue
-    set twin [scan_twin $master]
+    set twin [scan_twin $inst]
     if {$twin eq "NULL"} {
         lappend kept "[$inst getName] ([$master getName])"
         continue

@@ -3,7 +3,7 @@
 # The flow reads one SDC. Repairs after the clock tree also see the scan
 # shift mode, in which the ring node runs on dclk through the test clock mux
 # and the reset ports drive the resets. Shift paths across the node's edge,
-# and the resets into the synchronizers, then have hold and removal checks
+# and the resets into the synchronizers' first stages, then have hold checks
 # that the functional mode never asks for.
 
 proc tile_modes {} {

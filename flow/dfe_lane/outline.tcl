@@ -10,7 +10,7 @@ set cell_area 0.0
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set twin [scan_twin $master]
+    set twin [scan_twin $inst]
     if {$twin ne "NULL"} {
         set master $twin
         incr flops

@@ -97,16 +97,17 @@ puts "Channels: $cut rows cut back to the margins"
 # Every plain flop becomes the scan flop of the same size and threshold,
 # under the same name, with SE on scan_en. SI stays open until the chains are
 # stitched after the first placement. Both flops have only QN, and QN = !D
-# while SE is 0. The reset synchronizers' flops have an asynchronous clear,
-# have no scan twin and stay off the chains. odb swaps masters only between
-# cells of the same pins, so each flop is made anew.
+# while SE is 0. The reset synchronizers' flops stay off the chains, because
+# each of their stages must feed the next one and nothing else. odb swaps
+# masters only between cells of the same pins, so each flop is made anew.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] ne "CORE" || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-    if {![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive vt]} {
+    if {[string match {u_[dr]clk_reset.*} [$inst getName]]
+        || ![regexp {^DFFHQNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> drive vt]} {
         lappend kept "[$inst getName] ([$master getName])"
         continue
     }
