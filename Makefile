@@ -25,12 +25,6 @@ include scripts/handoff.mk
 include scripts/checks.mk
 include scripts/spec_checks.mk
 include scripts/view_checks.mk
-include eco/eco.mk
-include eco/step/source.mk
-include eco/step/patch.mk
-include eco/step/layout.mk
-include eco/recovery/recovery.mk
-include tools/recovery_cause.mk
 
 BUILD ?= build/flow/$(LEVEL)
 
@@ -251,76 +245,17 @@ routed-checks:
 	$(MAKE) --no-print-directory check-layout-fails checks-fails flat-timing-fails || status=1; \
 	exit $$status
 
-# Sign-off of the leakage-recovery ECO of each level, every check
-.PHONY: signoff-lane-eco signoff-top-eco
-signoff-lane-eco: eco-lane
-	$(SIGNOFF) run signoff/dfe_lane_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-top-eco: eco-top
-	$(SIGNOFF) run signoff/dfe_top_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# The own checks on the ECO layouts: flat timing, scan shift, four-state
-# reset and the Vt mix with the RVT floor
-ECO_CHECKS_OUT := build/scripts/eco
-ECO_CHECK_VARS := CHECKS_OUT=$(ECO_CHECKS_OUT) VT_JUDGE_RVT=yes \
-  CHECK_NETLIST_dfe_lane=build/eco/dfe_lane/final.v CHECK_DEF_dfe_lane=build/eco/dfe_lane/final.def \
-  CHECK_NETLIST_dfe_top=build/eco/dfe_top/final.v CHECK_DEF_dfe_top=build/eco/dfe_top/final.def
-
-.PHONY: eco-checks
-eco-checks:
-	@status=0; \
-	for level in dfe_lane dfe_top; do \
-	  for check in scan-sim xstate vt-mix; do \
-	    $(MAKE) --no-print-directory $$check LEVEL=$$level $(ECO_CHECK_VARS) || { status=1; echo "$$check $$level FAIL"; }; \
-	  done; \
-	done; \
-	$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(ECO_CHECKS_OUT) \
-	  FLAT_TILE_NETLIST=build/eco/dfe_lane/final.v FLAT_TILE_SPEF=build/eco/dfe_lane/final.spef \
-	  FLAT_TOP_NETLIST=build/eco/dfe_top/final.v FLAT_TOP_SPEF=build/eco/dfe_top/final.spef || status=1; \
-	exit $$status
-
-# Sign-off of the STEP reset value ECO of each level, every check
-.PHONY: signoff-lane-step signoff-top-step
-STEP_SIGNOFF_VARS = $(if $(filter-out build/step,$(STEP_ROOT)),-D step_root=$(STEP_ROOT))
-
-signoff-lane-step: step-lane
-	$(SIGNOFF) run signoff/dfe_lane_step.toml -j $(SIGNOFF_CORES) $(STEP_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
-
-signoff-top-step: step-top
-	$(SIGNOFF) run signoff/dfe_top_step.toml -j $(SIGNOFF_CORES) $(STEP_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
-
-# Sign-off of the hold padding recovery on release 1.1's top, every check
-.PHONY: signoff-top-recovery
-RECOVERY_SIGNOFF_VARS = $(if $(filter-out build/recovery,$(RECOVERY_ROOT)),-D recovery_root=$(RECOVERY_ROOT)) $(STEP_SIGNOFF_VARS)
-
-signoff-top-recovery: recovery-top
-	$(SIGNOFF) run signoff/dfe_top_recovery.toml -j $(SIGNOFF_CORES) $(RECOVERY_SIGNOFF_VARS) $(SIGNOFF_FLAGS)
-
-# Every level from the sources to GDS, its sign-off, the own checks, the
-# leakage-recovery ECO and the STEP reset value ECO of both levels with
-# theirs, the hold padding recovery of the top with its own, and the
-# hand-off views. A stage starts as soon as the stages whose
-# output it reads have ended, so that sign-offs run side by side.
+# Both levels from the sources to GDS, their sign-offs, the own checks and
+# the hand-off views. A stage starts as soon as the stages whose output it
+# reads have ended, so that sign-offs run side by side: the tile's on 7 cores
+# beside the top's layout and the routed checks, then the top's on 8.
 #
-# The cores of the sign-offs that can run together add up to 15 at most:
-# the tile's 7 beside the top's layout, the top's 8 beside the tile ECOs' 4
-# and 3, and then each top ECO's 9. The tile ECO's sign-off also waits for
-# the routed checks, for their cores alone. The top's three sign-offs run
-# one after the other: two of them side by side, beside the ECO checks, ran
-# out of the machine's 47 GB, and the kernel killed one; the recovered
-# top's comes fourth. The recovery ECO times on 4 cores beside them, and
-# the tile's padding is measured after it. The layouts keep
-# release 1.0's cores, so that they come out as released.
-#
-# A sign-off or ECO takes the layout that an earlier stage made: -o keeps its
-# make from checking that layout's stamps while another stage may write them.
-# A failed stage is reported and the rest still run; the target fails at
-# the end.
+# A sign-off takes the layout that an earlier stage made: -o keeps its make
+# from checking that layout's stamps while another stage may write them. A
+# failed stage is reported and the rest still run; the target fails at the
+# end.
 SIGNOFF_LOGS := build/logs
-SIGNOFF_STAGES := step-source spec-checks tile-layout tile-signoff top-layout routed-checks \
-  top-signoff tile-eco tile-eco-signoff top-eco top-eco-signoff eco-checks handoff \
-  step-eco-lane step-lane tile-step-signoff step-top top-step-signoff step-checks patch-checks \
-  recovery-top tile-padding top-recovery-signoff recovery-agreement recovery-checks
+SIGNOFF_STAGES := spec-checks tile-layout tile-signoff top-layout routed-checks top-signoff handoff
 
 .PHONY: signoff
 signoff:
@@ -332,46 +267,15 @@ signoff:
 	    echo 1 > $(SIGNOFF_LOGS)/$$name.status; fi; }; \
 	after() { for name; do until [ -f $(SIGNOFF_LOGS)/$$name.status ]; do sleep 10; done; done; }; \
 	make="$(MAKE) --no-print-directory"; \
-	( step step-source $$make step-source; \
-	  step spec-checks $$make step-settle step-settle-fails ring-bench ring-bench-fails \
-	    step-settle-default step-settle-default-fails step-source-fails step-bench step-bench-fails ) & \
+	( step spec-checks $$make step-settle step-settle-fails ring-bench ring-bench-fails fetch-bench fetch-bench-fails ) & \
 	( step tile-layout $$make views LEVEL=dfe_lane; \
 	  step tile-signoff $$make signoff-lane SIGNOFF_CORES=7 -o build/flow/dfe_lane/final.def ) & \
 	( after tile-layout; \
 	  step top-layout $$make top-final top-views; \
-	  step routed-checks $$make routed-checks view-check view-check-fails ) & \
+	  step routed-checks $$make routed-checks view-check view-check-fails; \
+	  step handoff $$make handoff ) & \
 	( after tile-signoff top-layout; \
-	  step top-signoff $$make signoff-top SIGNOFF_CORES=8 -o $(TOP_BUILD)/final.def; \
-	  after tile-eco; \
-	  step top-eco $$make eco-top -o eco-lane; \
-	  after tile-eco-signoff; \
-	  step top-eco-signoff $$make signoff-top-eco SIGNOFF_CORES=9 -o eco-top ) & \
-	( after tile-signoff; \
-	  step tile-eco $$make eco-lane; \
-	  after routed-checks; \
-	  step tile-eco-signoff $$make signoff-lane-eco SIGNOFF_CORES=4 -o eco-lane ) & \
-	( after tile-eco step-source; \
-	  step step-eco-lane $$make step-eco-lane; \
-	  step step-lane $$make step-lane; \
-	  step tile-step-signoff $$make signoff-lane-step SIGNOFF_CORES=3 -o step-lane ) & \
-	( after top-eco step-lane; \
-	  step step-top $$make step-top; \
-	  after tile-step-signoff top-eco-signoff; \
-	  step top-step-signoff $$make signoff-top-step SIGNOFF_CORES=9 -o step-top; \
-	  after recovery-top; \
-	  step top-recovery-signoff $$make signoff-top-recovery SIGNOFF_CORES=9 -o recovery-top; \
-	  step recovery-agreement $$make recovery-agreement ) & \
-	( after step-top; \
-	  step recovery-top $$make recovery-top REC_THREADS=4 -o $(STEP_LANE_DIR)/final.gds -o $(STEP_LANE_DIR)/final.def; \
-	  step tile-padding $$make recovery-tile-padding REC_TILE_THREADS=4 ) & \
-	( after top-eco; \
-	  step eco-checks $$make eco-checks; \
-	  after step-top; \
-	  step step-checks $$make step-checks; \
-	  step patch-checks $$make step-value step-value-fails step-compare-fails -o $(STEP_LANE_DIR)/final.def; \
-	  after recovery-top; \
-	  step handoff $$make handoff; \
-	  step recovery-checks $$make recovery-checks ) & \
+	  step top-signoff $$make signoff-top SIGNOFF_CORES=8 -o $(TOP_BUILD)/final.def ) & \
 	wait; \
 	for name in $(SIGNOFF_STAGES); do \
 	  [ "$$(cat $(SIGNOFF_LOGS)/$$name.status 2>/dev/null)" = 0 ] || { status=1; echo "signoff: $$name did not pass"; }; \
@@ -421,14 +325,7 @@ early: build/flow/dfe_lane/placed.def
 	$(MAKE) --no-print-directory top-place
 	$(SIGNOFF) run signoff/dfe_top.toml -j $(SIGNOFF_CORES) --early build/flow_top/dfe_top/placed.def --out $(CI_OUT)/dfe_top_early
 
-# The patched copy's benches in sign-off; its mutants and coverage run in the
-# STEP ECO's whole sign-offs
-.PHONY: function-step
-function-step: step-source
-	$(SIGNOFF) run signoff/dfe_lane_step.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/dfe_lane_step_bench
-	$(SIGNOFF) run signoff/dfe_top_step.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(CI_OUT)/dfe_top_step_bench
-
-ci: function function-step
+ci: function
 	$(MAKE) --no-print-directory place check-layout check-layout-fails equivalence early LEVEL=dfe_lane
 
 # Cells of each routed level by class, and hold cells by the group of

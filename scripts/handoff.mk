@@ -39,7 +39,7 @@ HANDOFF_TOP_SHIFT_VIEW_SDC ?= constraints/dfe_top_shift.sdc
 # A mode's Liberty views are named LEVEL_MODE_CORNER.lib, except the
 # functional ones (LEVEL_CORNER.lib). Both levels hand off both modes, whose
 # views differ at the ring and reset pins.
-HANDOFF_DESIGNS ?= closed eco step recovery
+HANDOFF_DESIGNS ?= closed
 HANDOFF_CORNERS ?= SS TT FF
 HANDOFF_LANE_MODES ?= func shift
 HANDOFF_TOP_MODES ?= func shift
