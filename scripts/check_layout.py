@@ -346,7 +346,7 @@ def check(args):
     for net, connections in layout["nets"].items():
         for inst, pin in connections:
             cell = layout["components"].get(inst, {}).get("cell", "")
-            if pin == "SI" or (pin == "A" and re.match(r"(BUF|INV|HB)", cell)) \
+            if pin == "SI" or (pin == "A" and re.match(r"(BUF|INV|CKINV|HB)", cell)) \
                     or (pin == "A" and inst.startswith("scan_out_gate_")):
                 loads[net].append((inst, pin))
 
