@@ -38,8 +38,11 @@ module reset_sync #(
   // first check samples the clock as it was just before each change of the
   // reset, which is 1 for a change while the clock is high or as it falls.
   // The second compares the reset at each rising edge with its value at the
-  // falling edge before, for a change while the clock is low.
-  steady_while_high : assert property (@(rst_n_out) disable iff (scan_mode !== 1'b0) !clk);
-  steady_while_low : assert property (@(clk) disable iff (scan_mode !== 1'b0) !clk |-> rst_n_out === $past(rst_n_out));
+  // falling edge before, for a change while the clock is low. Neither looks
+  // at the first 20 time units, in which a netlist simulation settles from
+  // its random start and the first sample has no edge before it.
+  steady_while_high : assert property (@(rst_n_out) disable iff (scan_mode !== 1'b0 || $time < 20) !clk);
+  steady_while_low : assert property (@(clk) disable iff (scan_mode !== 1'b0 || $time < 20)
+    !clk |-> rst_n_out === $past(rst_n_out));
 
 endmodule
