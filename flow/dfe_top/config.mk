@@ -60,6 +60,10 @@ export MACRO_ROWS_HALO_Y = 2
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export TOP_STRAP_PITCH = 10.8
+# The feeder strip's busiest rows dropped up to 5 mV along their M1 and M2
+# rails between M5 straps 10.8 um apart (VSS 2.12% against the 2% limit,
+# reset-top-3), so the M5 straps that feed the rails stand twice as close.
+export TOP_RAIL_STRAP_PITCH = 5.4
 # The M8 and M9 mesh carries a strap pair every 10.8 um. At 21.6 um the
 # drop from bumps 50 um apart reached 4.0% on VDD (top-route-4).
 export TOP_MESH_PITCH = 10.8
