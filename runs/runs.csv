@@ -89,3 +89,10 @@ rec-top-1,2026-12-24,22e3243,dfe_top,hold padding recovery ECO and trial sign-of
 rec-top-2,2026-12-24,7be6bb2,dfe_top,recovery ECO with the ring inputs' 40 ps lead (2748 removed); sign-off all but record; flat hold -3.0 ps at ring_in_data[29],52.6,0.0,5.0,,0,3620.8,,25291
 rec-top-3,2026-12-24,4f4cb19,dfe_top,recovery ECO keeping the ring inputs' hold buffers (2760 removed) and whole sign-off with --record (SIGNOFF PASS); flat hold +2.9 ps,52.4,0.0,5.5,,0,3620.0,,25279
 rec-lane-1,2026-12-24,22e3243,dfe_lane,tile padding measured by the recovery choice (959 of 2621 hold buffers unneeded; nothing changed),,,,,,,,
+lane-route-9,2026-12-25,d826771,dfe_lane,GDS and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; figures as lane-route-6),24.5,0.0,15.6,,0,3751.7,56.10,27761
+top-route-21,2026-12-25,d826771,dfe_top,GDS and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; figures as top-route-18),138.9,0.0,5.0,,0,3797.9,44.93,28039
+eco-lane-9,2026-12-25,d826771,dfe_lane,ECO and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; figures as eco-lane-6),19.7,0.0,15.6,,0,3751.7,56.10,27761
+eco-top-8,2026-12-25,d826771,dfe_top,ECO and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; figures as eco-top-5),54.9,0.0,5.0,,0,3797.9,44.93,28039
+step-lane-11,2026-12-25,d826771,dfe_lane,STEP ECO and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; as step-lane-9),19.4,0.0,16.0,,0,3761.6,,27894
+step-top-5,2026-12-25,d826771,dfe_top,top sign-off over step-lane-11 in the clean make signoff of release 1.2 (SIGNOFF PASS; as step-top-3),54.9,0.0,5.0,,0,3797.9,44.93,28039
+rec-top-4,2026-12-25,d826771,dfe_top,recovery ECO (2760 removed) and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; figures as rec-top-3); flat hold +2.9 ps,52.4,0.0,5.5,,0,3620.0,,25279
