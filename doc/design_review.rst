@@ -2,12 +2,13 @@ Larimar-DFE design review
 =========================
 
 Before any design work the plan of Larimar-DFE was reviewed against its
-requirements. Concrete cases were worked through it step by step (area and
-pins against the floorplan, timing budgets across the levels and corners, the
-clock and power plans, and the design's own hazards), and each fault was shown
-with its failing case. Every finding below was fixed in the plan, which became
-the Larimar-DFE specification. Rows R1 to R16 are the review's findings. Rows
-P1 to P5 are cases that we found later by reading the plan in the same way.
+requirements. Concrete cases were worked through it step by step (area and pins
+against the floorplan, timing budgets across the levels and corners, the clock
+and power plans, and the design's own hazards), and each fault was shown with
+its failing case. Every finding below was fixed in the plan, which became the
+Larimar-DFE specification. Rows R1 to R16 are the review's findings. Rows P1 to
+P7 are cases that we found later by reading the plan and the design in the same
+way.
 
 Each row names the testbench run, script or sign-off run that covers it, and
 whether it passes on the design as it stands. The testbench runs are those of
@@ -242,6 +243,29 @@ differently from the plan, the fix says how and why.
        flag for three cycles after READBACK and otherwise resets the rclk registers and loads
        the defaults into both domains.
      - Tile run ``reload`` (passes).
+   * - P6. A snapshot or fetch met by ``drst_n`` returned zeros.
+     - A SNAP or CAP_ADDR transfer acknowledged before a ``drst_n`` still
+       finished from ``ack_s2`` after the reset, and loaded the shadows or
+       CAP_WORD from the snapshot or fetch register that the reset had
+       cleared, without an error bit (releases 1.1 and 1.2).
+     - serious
+     - The snapshot and fetch registers keep their values through
+       ``drst_n``, so such a transfer finishes with the status of one dclk
+       cycle before the reset or the word at its address.
+     - Tile run ``resets``, top run ``fetch_resets`` and ``make
+       fetch-bench`` (pass; they failed before the fix, run record Reset
+       mend).
+   * - P7. Reset assertion reached data pins at any phase.
+     - Each synchronizer cleared its stages asynchronously, so an ``rrst_n``
+       inside a flop's setup window could load part of the holding registers
+       and raise ``req``, and a copy then took a value that no frame carried
+       (releases 1.1 and 1.2).
+     - serious
+     - The raw reset enters each synchronizer at its first stage only, so
+       the synchronized reset changes only at a rising edge of its clock.
+     - The assertion in ``reset_sync``, in every run; tile run ``resets`` and
+       top run ``reset_phases`` assert each raw reset between edges (pass;
+       they failed before the fix).
 
 Open question
 -------------

@@ -115,7 +115,8 @@ The block has one supply domain, VDD and VSS, at 0.70 V typical (0.63 V at SS
 and 0.77 V at FF). The top's supply pins are its M9 straps, 1.6 um wide and
 running the die's height, 60 for VDD and 61 for VSS, in pairs every 10.8 um
 of an M8 and M9 mesh. The tile's supply pins are its M6 straps, on which the
-top drops M7 straps.
+top drops M7 straps. Over the top's own rows, M5 straps every 5.4 um feed the
+M1 and M2 rails.
 
 Sign-off computes the top's drop with the mesh fed only at bump points. The
 layout places each rail's bumps about 50 um apart, VDD on 13 strap columns in
@@ -132,10 +133,10 @@ M6 pins). The drops of the levels add.
 ======= ================ ================ ================ ======================
 Rail    Tile (1%)        Top (2%)         Sum (3%)         Runs
 ======= ================ ================ ================ ======================
-VDD     0.33%, 2.3 mV    1.47%, 10.3 mV   1.80%            lane-route-5,
-                                                           top-route-17
-VSS     0.36%, 2.5 mV    1.89%, 13.3 mV   2.26%            lane-route-5,
-                                                           top-route-17
+VDD     0.44%, 3.1 mV    1.32%, 9.2 mV    1.76%            reset-lane-3,
+                                                           reset-top-5
+VSS     0.34%, 2.4 mV    1.25%, 8.8 mV    1.59%            reset-lane-3,
+                                                           reset-top-5
 ======= ================ ================ ================ ======================
 
 Drop in the chip's own grid and package comes on top of these. The power at
@@ -146,10 +147,12 @@ Resets
 ------
 
 ``drst_n`` resets the dclk domain and ``rrst_n`` the rclk domain. Both are
-asserted low and asynchronously, and released synchronously inside the block,
-through four synchronizer stages at the top and two in each tile. The clock of
-a domain must run for at least four of its cycles while its reset is low,
-because the registers behind the synchronizer clear at a clock edge. The
+asserted low, asynchronously to the clocks, and the block synchronizes both
+assertion and release, through four synchronizer stages at the top and two in
+each tile. The clock of a domain must run for at least four of its cycles
+while its reset is low, because the registers behind the synchronizer clear at
+a clock edge, four edges after the port is first sampled low at the top and
+two in each tile. The
 resets may be released in either order, and either may be asserted alone in
 traffic. The outcome of each case is in the Larimar-DFE interface, section
 Reset of one domain.
@@ -223,17 +226,11 @@ inversion, which the signature register needs.
 Views and how to rebuild them
 -----------------------------
 
-``make handoff`` builds the views of both levels, for the closed design,
-for the leakage-recovery ECO, for release 1.1's STEP reset value ECO and
-for release 1.2's hold padding recovery, under
-``build/handoff/LEVEL/DESIGN``, where LEVEL is ``dfe_lane`` or ``dfe_top``
-and DESIGN is ``closed``, ``eco``, ``step`` or ``recovery`` (whose tile is
-release 1.1's). It reads the
-routed layouts where the flow leaves them, never runs the flow, and stops
-with the name of every input that is missing. On the build of the clean
-run of release 1.1 (commit 333ea53), the hand-off of commit afb0bad took
-two minutes on two cores and came to 90 files, 15 for each level and design,
-and 1,381.5 MB.
+``make handoff`` builds the views of both levels under
+``build/handoff/LEVEL/closed``, where LEVEL is ``dfe_lane`` or ``dfe_top``.
+It reads the routed layouts where the flow leaves them, never runs the
+flow, and stops with the name of every input that is missing. Each level
+and design gives 15 files.
 
 =============================== ==================================================================
 File                            Contents
@@ -269,12 +266,11 @@ state the port delays with the arrivals of section Clocks and the neighbours'
 latency, with the same numbers.
 
 The variables name the inputs, so a hand-off can be built from other folders
-(``HANDOFF_LANE_CLOSED``, ``HANDOFF_TOP_CLOSED``, ``HANDOFF_LANE_ECO``,
-``HANDOFF_TOP_ECO``, ``HANDOFF_LANE_STEP``, ``HANDOFF_TOP_STEP``,
-``HANDOFF_TOP_RECOVERY``, and ``HANDOFF_OUT`` for the result).
-``HANDOFF_DESIGNS`` picks any of ``closed``, ``eco``, ``step`` and
-``recovery`` (all four by default), and ``HANDOFF_LANE_MODES`` and
-``HANDOFF_TOP_MODES`` the modes of the timing models (both by default).
+(``HANDOFF_LANE_CLOSED``, ``HANDOFF_TOP_CLOSED``, and ``HANDOFF_OUT`` for
+the result), and ``HANDOFF_LANE_MODES`` and ``HANDOFF_TOP_MODES`` pick the
+modes of the timing models (both by default). At commit d826771 the same
+target gathers release 1.2's four designs (``HANDOFF_DESIGNS``: ``closed``,
+``eco``, ``step`` and ``recovery``).
 ``make handoff-fails`` shows that a hand-off without a tile's layout stops.
 
 The timing models were compared with flat timing of the routed hierarchy at
@@ -295,104 +291,40 @@ sign-off times the tiles in shift mode through their functional model,
 since ``signoff`` takes one Liberty model a corner for all modes; flat
 timing of the shift mode covers those paths.
 
-Leakage-recovery ECO
+ECOs of the releases
 --------------------
 
-The leakage-recovery ECO moves cells with slack up one flavour (SLVT to LVT,
-LVT to RVT) in place, on the routed tile and then on the routed top over the
-tile's ECO views, with every timing target still met. The clock network keeps
-its cells, and so do the top's buffers ahead of the tiles' raw reset pins,
-whose timing only flat timing sees whole. RVT was already 72.0% of the
-tile's cells and 96.2% of the top's, over the specification's floor of 30%;
-after the ECO it is 78.3% and 98.4%,
-and the block's leakage at TT falls from 745.9 to 698.2 uW, 515.6 uW of it
-the SRAMs' estimate (run record Leakage-recovery ECO on the tile and the
-top). The ECO has its own sign-off configurations, ``dfe_lane_eco`` and
-``dfe_top_eco``, with the same limits, a ``[frozen]`` table against the
-closed layout and lower leakage as a goal.
+Releases 1.0 to 1.2 are ECOs on release 1.0's layouts: the leakage
+recovery of both levels (cells moved up one flavour in place), release
+1.1's STEP reset value on the tile, and release 1.2's removal of 2,760
+unneeded hold buffers at the top. The layouts of this tree come from the
+RTL after the reset mend and carry none of them, so the tile and the top
+keep the flow's own Vt mix and hold padding. The ECOs and their notes for
+integration stand at commit d826771, with their run records (Leakage-recovery
+ECO on the tile and the top, Functional ECO of the STEP reset value, Hold
+padding recovery).
 
-For the chip, the ECO changes no outline, pin, placement, wire or LEF, and
-replaces the GDS, the netlists and the Liberty models. The SPEF is the
-closed design's, since no wire moves. Its files keep the closed design's
-names under ``build/eco``. The top's ECO timing models and abstract are
-written by ``make handoff-eco-top-views`` from the ECO top's DEF and SPEF
-and the ECO tile's models, one corner a session, in the same way as the
-closed top's. ``make handoff`` runs it when any of them is missing.
-
-STEP reset value ECO (release 1.1)
-----------------------------------
-
-Release 1.1 changes STEP's reset value by a functional ECO on the tile after
-its leakage recovery: new cones for the 24 registers whose reset value
-changes (the rclk register and its dclk copy), 169 cells added and 36
-removed beside those registers, 347 nets rerouted on M1 to M6, with every
-other cell, wire, the clock tree and the pins kept (run record Functional
-ECO of the STEP reset value). The top's own layout and netlist are those of
-release 1.0's ECO.
-
-For the chip, the tile's outline, pins and LEF stay as released, and the
-tile's GDS, netlists, SPEF and Liberty models are replaced; the top's GDS
-is merged again over the new tile, and its Liberty models are written again
-over the tile's new models, one corner a session. The tile's functional
-model at SS gives dclk a minimum period of 935.6 ps against the 941 ps
-clock. ``make step-lane`` and ``make step-top`` write these files under
-``build/step``, and ``make handoff`` copies them to the hand-off under
-DESIGN ``step``. The ECO has its own sign-off configurations,
-``dfe_lane_step`` and ``dfe_top_step``, with a ``[frozen]`` table against
-release 1.0's ECO layouts.
-
-Hold padding recovery (release 1.2)
------------------------------------
-
-Release 1.2 takes out hold buffers of the top that sign-off's timing shows
-to be unneeded, as a power and area ECO on release 1.1's top: 2,760 of
-its 8,286 hold buffers go, their nets are joined and routed again on M2 to
-M7, and every other cell, place and wire, the clock tree, the pins and the
-die stay (run record Hold padding recovery). Every path through a removed
-buffer keeps +10 ps of hold at FF in both modes, setup keeps +15 ps at SS,
-and the hold buffers on paths from the ring inputs all stay, since only
-flat timing judges those. Flat hold at FF is +2.9 ps at ``ring_in_valid``
-(release 1.1: +3.0 ps), an open item. The tile is release 1.1's, unchanged.
-
-For the chip, the top's outline, pins and LEF stay as released; its GDS,
-netlists, SPEF and Liberty models are replaced. ``make recovery-top``
-writes them under ``build/recovery/dfe_top``, and ``make handoff`` copies
-them under DESIGN ``recovery``, with release 1.1's tile beside them. The
-ECO has its own sign-off configuration, ``dfe_top_recovery``, with a
-``[frozen]`` table against release 1.1's top.
-
-The padding came from the flow's repair after detailed routing, which
-padded ends that already met its margin: replayed on the same layout, it
-put in 2,060 buffers as the flow runs it and 346 with the repair's option
-that keeps nothing in hand at ends that meet the margin (named in
-``tools/README.rst``), reaching the same +10 ps at every endpoint by its
-own timing. The flow
-stays as released, so that ``make`` rebuilds releases 1.0 and 1.1 byte for
-byte. The next implementation of the top takes the fix in its own flow:
-
-- give the repair after detailed routing that option
-  (``tools/hooks/top_route_repair.tcl``), and judge the result against
-  sign-off's timing rather than the router's;
-- time the routed top as sign-off does: the platform's via resistance on
-  the cut layers in the extraction, and the parasitics read before the
-  constraints, so that the port budgets' reference register is chosen on
-  the extracted tree (``eco/recovery/extract.tcl`` and ``timing.tcl``);
-- keep the ring inputs' 40 ps lead (``TOP_RING_INPUT_HOLD_LEAD``), which
-  only flat timing shows to be needed;
-- or run ``make recovery-top`` on the new top's routed layout, which needs
-  only its DEF, netlist and the tile's views.
+The hold padding comes from the flow's repair after detailed routing, which
+pads ends that already meet its margin. A top that takes the fix in its own
+flow gives that repair the option that keeps nothing in hand at ends that
+meet the margin (``tools/hooks/top_route_repair.tcl``, named in
+``tools/README.rst``), times the routed top as sign-off does (the via
+resistance of the cut layers in the extraction, and the parasitics read
+before the constraints), and keeps the ring inputs' 40 ps lead
+(``TOP_RING_INPUT_HOLD_LEAD``), which only flat timing shows to be needed.
 
 Open items
 ----------
 
 - Each level's constraints give its raw resets the whole 941 ps from its
   own pins, so neither level's sign-off bounds the path from ``drst_n`` at
-  the block's port to a tile's synchronizer. Flat timing does: +158.9 ps
-  at SS on the closed design, +149.1 ps on the ECO.
-- Hold margins are small at the top: +5.0 ps in sign-off (a scan hop in
-  shift mode at FF) and +3.0 ps in flat timing (``ring_in_valid`` at FF),
-  in every release; release 1.2 keeps them (run record Hold padding
-  recovery).
+  the block's port to a tile's synchronizer. Flat timing does: +167.9 ps at
+  SS (reset-top-5).
+- Hold margins are small at the top: +8.4 ps in sign-off and +9.6 ps in
+  flat timing at FF (reset-top-5).
+- The figures of the sections above that name an earlier run (lane-route-5,
+  top-route-17 and others) come from release 1.0's layouts; the layouts of
+  this tree differ in detail, and their sign-off figures are in the README.
 - The SRAMs have a typical timing view only, so every figure that rests on
   them is an estimate, and they carry a 10% derate.
 - The bump map is an estimate until the chip's is known.

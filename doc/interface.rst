@@ -438,18 +438,28 @@ dclk side acts on the holding registers at the edge that ends the cycle:
 So a copy changes at the third dclk edge after the rclk edge that sets
 ``req``. ``drst_n`` clears ``req_s1`` to ``req_s4``, the copies, ``loading``
 and ``cfg_ready``. A transfer in flight across a dclk reset therefore lands
-again when the reset ends, with the same data.
+again when the reset ends, with the same data. The dclk hold register of a
+snapshot and the fetch register keep their values through ``drst_n``. A
+SNAP or CAP_ADDR transfer whose acknowledge came before the reset still
+finishes, at the rclk edge that sees ``ack_s2``, with the status of one dclk
+cycle before the reset or the word at its address.
 
 Reset of one domain
 ~~~~~~~~~~~~~~~~~~~
 
-Each level synchronizes ``drst_n`` and ``rrst_n`` itself. Assertion is
-asynchronous and release is synchronous; the tile's synchronizers have two
-stages and the top's four, so every tile leaves reset before the top. Inside a
-domain the synchronized reset acts synchronously on every register except the
-holding registers and the SRAM contents. Every port that accepts a transfer
-ignores it while the logic behind it is in reset: valid inputs are dropped and
-frames are lost.
+Each level synchronizes ``drst_n`` and ``rrst_n`` itself, in a shift register
+on the domain's own clock that the raw port enters at its first stage: two
+stages in the tile and four at the top. Assertion and release both pass
+through it, so the synchronized reset changes only at a rising edge of its
+clock. If the port is first sampled low at edge k, the domain's registers take
+their reset values at edge k + 2 in a tile and k + 4 at the top, and release
+counts the same way from the first edge that samples the port high. So every
+tile enters and leaves reset two cycles before the top. Inside a domain the
+synchronized reset acts synchronously on every register except the holding
+registers, the snapshot and fetch registers and the SRAM contents. Every port
+that accepts a transfer ignores it while the logic behind it is in reset:
+valid inputs are dropped and frames are lost. A frame or block that meets the
+reset is taken whole or lost, never taken in part.
 
 ============================ ============================================================
 Event                        Outcome

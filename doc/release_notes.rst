@@ -1,20 +1,84 @@
 Larimar-DFE release notes
 =========================
 
-Release 1.2 (not yet released)
-------------------------------
+After release 1.2 (not released)
+--------------------------------
 
-Release 1.2 is a power and area ECO on release 1.1's top: it removes 2,760
-of the top's 8,286 hold buffers that sign-off's timing shows to be
-unneeded, joins their nets and routes only those, and keeps every other
-cell, place and wire, the clock tree, the pins and the die (run record Hold
-padding recovery). The tile is release 1.1's. The cause of the padding is
-the flow's repair after detailed routing, which padded ends that already
-met its margin; the router's timing reads those paths within a few ps of
-sign-off, not 20 to 30 ps tighter as the release 1.1 records supposed. The
-flow stays as released, so releases 1.0 and 1.1 still rebuild byte for
-byte; the integration notes say how the next top takes the fix
-(Larimar-DFE integration, section Hold padding recovery).
+The development head mends two faults of releases 1.1 and 1.2 at a reset
+of one domain in traffic (run record Reset mend):
+
+- A SNAP or CAP_ADDR transfer acknowledged before a ``drst_n`` finished
+  from the stale acknowledge after the reset, with the shadows or CAP_WORD
+  loaded from registers that the reset had cleared: zeros without an error
+  bit. The snapshot and fetch registers now keep their values through
+  ``drst_n``.
+- Each reset synchronizer cleared its stages asynchronously, so the
+  assertion of the synchronized reset reached data and enable pins at any
+  phase of their clock. The raw reset now enters the first stage only, and
+  the synchronized reset changes only at a rising edge, two edges after the
+  raw reset is first sampled low in a tile and four at the top. An
+  assertion in ``reset_sync`` checks it in every simulation.
+
+Both levels are laid out again from the RTL, with release 1.1's STEP reset
+value folded into the sources, so ``make signoff`` builds and signs off
+``dfe_lane`` and ``dfe_top`` alone. The ECOs of releases 1.0 to 1.2 are not
+applied; their scripts and configurations run at commit d826771. The top's
+flow gives the inputs that case analysis holds a port buffer and a slew
+repair, since no timed path shows their nets to the repairs, and its M5
+straps stand 5.4 um apart over the top's rows for the static drop. The
+layout check follows scan chains through CKINVDC inverters.
+
+It adds the tests of both faults: the tile's ``resets`` run with raw resets
+between edges at four phases and SNAPs across ``drst_n``, and the top's
+``reset_phases`` and ``fetch_resets`` runs, with rounds 1 to 3 of the
+latter in ``make fetch-bench`` and its bad case in ``make
+fetch-bench-fails``.
+
+What was run: one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of commit e6db80a with an empty build (45 minutes). ``dfe_lane`` and
+``dfe_top`` ended in SIGNOFF PASS (26 and 28 checks; setup +28.8 and +130.9
+ps, hold +16.9 and +8.4 ps, power 15.57 and 164.42 mW), and every own check
+passed with its bad case except the view check (below); the hand-off
+gathered 30 files. An earlier clean run of commit e0e57e9 failed the top's
+netlist simulation on the new assertion at time 0 and its static drop (VSS
+2.12%), and the layout check on a scan chain through a CKINVDC inverter;
+each is fixed (run record Reset mend). Not run: ``signoff run --release``
+on the new layouts, so the head is not a release.
+
+Weaknesses of the head:
+
+- The view check fails on the tile's functional view at SS: at 30 ring
+  ports the view reads up to +9.3 ps more setup slack than flat timing
+  (bound +6 ps), on hops with 6.3 ns of slack that flat timing passes. The
+  cause is not found.
+- The leakage recovery and the hold padding recovery of releases 1.0 to 1.2
+  are not applied, so the block's power at TT is 164.42 mW (release 1.2:
+  160.85 mW) and the tile's RVT share 63.4% (78.3%).
+- Mutants that survive: the tile's 19 (``u_rclk_reset.scan_mode_n`` stuck
+  at 1, seen only with ``rrst_n`` low in test mode) and the top's 30 and 97.
+- Sign-off's bench runs round 0 of the top's ``fetch_resets``; rounds 1 to
+  3 run in the simulator only. The S_CAP snapshot that ``drst_n`` no longer
+  clears is not checked at the ports. The new tests ran with one floating
+  tap.
+- The edge assertions in ``reset_sync`` start after 20 time units, so a
+  reset that changes in the first 20 ns of a simulation is not checked.
+- The router's timing still sees no slew on nets that case analysis holds;
+  the top's flow repairs those after global routing, the tile's flow does
+  not (its sign-off passes the slew limits).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit d826771. It is a power and area ECO on release 1.1's
+top: it removes 2,760 of the top's 8,286 hold buffers that sign-off's
+timing shows to be unneeded, joins their nets and routes only those, and
+keeps every other cell, place and wire, the clock tree, the pins and the
+die (run record Hold padding recovery). The tile is release 1.1's. The
+cause of the padding is the flow's repair after detailed routing, which
+padded ends that already met its margin; the router's timing reads those
+paths within a few ps of sign-off, not 20 to 30 ps tighter as the release
+1.1 records supposed. The flow stays as released, so releases 1.0 and 1.1
+still rebuild byte for byte at that commit.
 
 It adds:
 
@@ -31,13 +95,15 @@ It adds:
   recovery-checks`` with the own checks on the 1.2 top, the hand-off of
   design ``recovery``, and a ``make signoff`` with seven configurations.
 
-What was run, at commit 4f4cb19 on the build of this session (rec-top-3):
-``signoff run signoff/dfe_top_recovery.toml --record`` gave SIGNOFF PASS with 30 checks (setup +52.4 ps, hold +5.5 ps, cell area 3,620.0 um2, power 160.85 mW, leakage 0.5322 mW), and ``make recovery-checks`` passed every own check with its bad case; flat hold at FF is +2.9 ps against release 1.1's +3.0 ps, a miss listed in ``signoff/pending``. ``make handoff``
-with design ``recovery`` ran on the same build at commit 0292106 (120
-files). What was not run: the clean ``make signoff`` from an empty build
-with all seven configurations and the hand-off in it, and
-``signoff run --release`` on ``dfe_lane_step`` and ``dfe_top_recovery``.
-Until they pass, release 1.1 stays the latest release.
+One ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+d826771 with an empty build passed every step, in 172 minutes: all seven
+configurations with SIGNOFF PASS and the figures of ``runs/signoff.csv``
+(``dfe_top_recovery``: setup +52.4 ps, hold +5.5 ps, cell area 3,620.0 um2,
+power 160.85 mW, leakage 0.5322 mW), every own check with its bad case, and
+the hand-off of the four designs (120 files). ``signoff run --release`` on
+that build then passed on ``dfe_lane_step`` (28 checks) and
+``dfe_top_recovery`` (30 checks). Run record Clean sign-off of
+release 1.2.
 
 Weaknesses of 1.2:
 
@@ -56,6 +122,11 @@ Weaknesses of 1.2:
 - The layout check (``scripts/check_layout.py``) fails at the top on five
   items in every release, for targets that it does not hold for the top;
   the recovered top gives the same items as release 1.1's.
+- Releases 1.1 and 1.2 lose or corrupt data at a reset of one domain in
+  traffic: a SNAP or CAP_ADDR fetch met by ``drst_n`` can return zeros
+  without an error bit, and each synchronized reset reaches data and
+  enable pins at any phase of its clock. Both are mended after release 1.2
+  (run record Reset mend).
 
 Release 1.1
 -----------

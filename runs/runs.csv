@@ -96,3 +96,12 @@ eco-top-8,2026-12-25,d826771,dfe_top,ECO and whole sign-off in the clean make si
 step-lane-11,2026-12-25,d826771,dfe_lane,STEP ECO and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; as step-lane-9),19.4,0.0,16.0,,0,3761.6,,27894
 step-top-5,2026-12-25,d826771,dfe_top,top sign-off over step-lane-11 in the clean make signoff of release 1.2 (SIGNOFF PASS; as step-top-3),54.9,0.0,5.0,,0,3797.9,44.93,28039
 rec-top-4,2026-12-25,d826771,dfe_top,recovery ECO (2760 removed) and whole sign-off in the clean make signoff of release 1.2 (SIGNOFF PASS; figures as rec-top-3); flat hold +2.9 ps,52.4,0.0,5.5,,0,3620.0,,25279
+reset-tb-1,2026-12-25,535c0be+,both,new reset tests in the bench: fail on the RTL before the mend and pass on the mended RTL (tile 16 of 16 and top 16 of 16 bench items),,,,,,,,
+reset-lane-1,2026-12-25,535c0be+,dfe_lane,tile from the mended RTL with signoff --only slack electrical (pass),28.8,0.0,16.9,0,,3740.6,55.72,27224
+reset-top-1,2026-12-25,535c0be+,dfe_top,top over reset-lane-1 with signoff --only slack electrical (electrical FAIL: slew behind scan_mode and scan_en port buffer),142.1,0.0,8.7,107,,3759.3,,27891
+reset-top-2,2026-12-25,535c0be+,dfe_top,held inputs' port buffers and static-net slew repair with signoff --only slack electrical (pass),134.3,0.0,9.4,107,,3758.4,,27902
+reset-lane-2,2026-12-25,e0e57e9,dfe_lane,GDS and whole sign-off in a clean make signoff (SIGNOFF PASS; same DEF as reset-lane-1),28.8,0.0,16.9,0,0,3740.6,56.22,27224
+reset-top-3,2026-12-25,e0e57e9,dfe_top,GDS and whole sign-off in a clean make signoff (FAIL: gatesim assertion at time 0 and VSS drop 2.12%; same DEF as reset-top-2),134.3,0.0,9.4,107,0,3758.8,,27902
+reset-top-4,2026-12-25,5a5d8a2+,dfe_top,M5 straps every 5.4 um with signoff --only slack electrical ir (pass; VSS 0.94%),130.9,0.0,8.4,140,,,,27558
+reset-lane-3,2026-12-25,e6db80a,dfe_lane,GDS and whole sign-off in a clean make signoff (SIGNOFF PASS; same DEF as reset-lane-1),28.8,0.0,16.9,0,0,3740.6,56.22,27224
+reset-top-5,2026-12-25,e6db80a,dfe_top,GDS and whole sign-off in a clean make signoff (SIGNOFF PASS; same DEF as reset-top-4; view check of the tile's views failed at 30 ring ports),130.9,0.0,8.4,140,0,3665.4,44.68,27566

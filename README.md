@@ -11,174 +11,122 @@ buffer in four 256x128 SRAMs.
 
 <img src="doc/images/dfe_top_final.png" width="720" alt="Routed top">
 
-The routed top (645.8 x 235.4 um): the eight tiles in one row, the SRAMs
-north, the front-end bus south and the FEC bus north, the ring west. Drawn by
-`make top-final pictures` in the clean run below.
+The routed top after the reset mend (645.4 x 235.4 um): the eight tiles in
+one row, the SRAMs north, the front-end bus south and the FEC bus north, the
+ring west. Drawn by `make top-final pictures` in the clean run of commit
+e6db80a (reset-top-5).
 
 ## Status
 
-**Release 1.2 is in progress, not released.** It is a power and area ECO
-on release 1.1's top that takes out the hold buffers that sign-off's timing
-shows to be unneeded ([runs/recovery_eco.rst](runs/recovery_eco.rst)): the
-flow's repair after detailed routing padded endpoints that already met its
-margin, and the router reads those paths within a few ps of sign-off (not
-20 to 30 ps tighter, as the release 1.1 records supposed). `make
-recovery-top` removes 2,760 of the top's 8,286 hold buffers (5,526 left, against a
-target of at most 6,300), reroutes only their joined nets on M2 to M7, and
-keeps every other cell, place and wire, the clock tree and the pins. Its
-figures come from run rec-top-3 at commit 4f4cb19, on this session's build
-over release 1.1's tile:
+**The development head is not released.** It mends two faults of
+releases 1.1 and 1.2 at a reset of one domain in traffic
+([runs/reset_mend.rst](runs/reset_mend.rst)): a SNAP or CAP_ADDR fetch met
+by `drst_n` could return zeros without an error bit, and each synchronized
+reset reached data and enable pins at any phase of its clock. The
+synchronizers now take the raw reset at their first stage only, so the
+synchronized reset changes only at a clock edge, and the snapshot and fetch
+registers keep their values through `drst_n`. Both levels change, with
+release 1.1's STEP reset value (0x9576) folded into the sources, so both
+are laid out again from the RTL with the release flow. Two changes of the
+top's flow came out of the first new top's sign-off: port buffers and a
+slew repair for the inputs that case analysis holds, and M5 straps every
+5.4 um over the top's rows for the static drop. The ECOs of releases 1.0 to
+1.2 start from release 1.0's layouts and are not applied to these.
+
+One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
+e6db80a with an empty `build/` (reset-lane-3 and reset-top-5) built both
+levels from the RTL to GDS in 45 minutes: `dfe_lane` and `dfe_top` ended in
+SIGNOFF PASS (26 and 28 checks), the specification's checks, scan, four-state
+reset, Vt mix, layout check and flat timing passed with their bad cases, and
+the hand-off gathered 30 files. One own check failed: the view check
+(below). The figures ([runs/reset_mend.rst](runs/reset_mend.rst)):
+
+| Target (specification) | Tile `dfe_lane` | Top `dfe_top` |
+|---|---|---|
+| Setup at SS (0.63 V, 100 C, 5% OCV), dclk 941 ps, 30 ps uncertainty | +28.8 ps | +130.9 ps; flat +19.4 ps |
+| Hold at FF, 10 ps uncertainty (rclk 200 ps) | +16.9 ps | +8.4 ps; flat +9.6 ps |
+| Front-end input 330 ps, FEC output 470 ps, ring 3.6 ns | met (tile budgets 250 ps) | met in both modes at SS, TT and FF |
+| dclk insertion <= 595 ps, skew <= 100 ps across the hierarchy | 243 ps mean, skew 16 ps | flat over all 27,279 clock pins: 490.7 to 561.3 ps at SS, skew 70.6 ps |
+| Static drop <= 3% a rail (tile 1%, top 2%) | 0.44% | 1.32% at bumps 50 um apart; sum 1.76% |
+| SLVT <= 35% of the cells | 9.8% | 3.2% of the top's cells, 9.0% with the tiles |
+| RVT >= 30% | 63.4% | 94.1%, 66.8% with the tiles |
+| Throughput 25 / 200 symbols a cycle, latency <= 8 / 11 cycles | 25, 5 | 200, 7 |
+| Cells (about 25,000 / 14,000) | 22,869 synthesized, 27,224 placed | 11,878 synthesized, 27,566 placed |
+| Utilization 56%, 1:1.6 | 55.7%, die 66.906 x 105.840 um | die 645.408 x 235.440 um, channels 10.42 um |
+| 12 / 8 scan chains within two flops | 262 to 263 flops | 104 chains of 281 to 282 flops |
+| Power at TT on the workload (SRAMs 3 mW each, estimate), leakage | 15.57 mW, 0.0287 mW | 164.42 mW, 0.545 mW with the tiles and SRAMs |
+| Mutants caught, coverage | 29/30 and 20/20; 98.4% lines, 96.8% branches | 29/30 and 19/20; 98.6% lines, 97.8% branches |
+
+Open at the head:
+
+- Not released: `signoff run --release` has not run on these layouts.
+- The view check fails on the tile's functional view at SS: at 30 ring
+  ports (hops between tiles with 6.3 ns of slack) the view reads up to
+  +9.3 ps more setup slack than flat timing, against a bound of +6 ps
+  (release 1.1's views: +1.9 ps at most). The top's views pass. Flat timing,
+  which times each hop, passes; the cause is not found. The clean run's
+  routed-checks step stopped there, so `make view-check-fails` did not run
+  in it.
+- The ECOs of releases 1.0 to 1.2 are not applied: the tile's RVT share is
+  63.4% (release 1.2: 78.3%) and the top keeps the flow's hold padding, so
+  the block's power is 164.42 mW against release 1.2's 160.85 mW.
+- Surviving mutants: in the tile, 19 (`u_rclk_reset.scan_mode_n` stuck at
+  1, which shows only with `rrst_n` low in test mode); at the top, 30 and
+  97, as in every release. No test was added for them.
+- The top's `fetch_resets` runs round 0 in sign-off's bench, which has
+  twelve runs at each level; rounds 1 to 3 run in the simulator (`make
+  fetch-bench`). The S_CAP snapshot kept through `drst_n` is not checked at
+  the ports, and the new tests ran with one floating tap only.
+- Hold margins at the top stay small: +8.4 ps in sign-off, +9.6 ps in flat
+  timing.
+- The SRAMs have typical views only, and the bump map is an estimate, so
+  the figures that rest on them are estimates.
+
+**Release 1.2 is commit d826771.** It is a power and area ECO on release
+1.1's top that takes out the hold buffers that sign-off's timing shows to
+be unneeded ([runs/recovery_eco.rst](runs/recovery_eco.rst)): the flow's
+repair after detailed routing padded endpoints that already met its margin.
+`make recovery-top` removes 2,760 of the top's 8,286 hold buffers, reroutes
+only their joined nets on M2 to M7, and keeps every other cell, place and
+wire, the clock tree and the pins. One `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone of commit d826771 with an empty
+`build/` rebuilt release 1.0's designs and the ECOs of releases 1.0 to 1.2,
+signed off all seven configurations and ran every own check; every step
+passed in 172 minutes, with the figures of `runs/signoff.csv`, and
+`signoff run --release` then passed on `dfe_lane_step` and
+`dfe_top_recovery` on that build
+([runs/clean_signoff_1_2.rst](runs/clean_signoff_1_2.rst)).
 
 <img src="doc/images/dfe_top_recovery.png" width="720" alt="Recovered top">
 
-The rerouted nets (selected) and the fill in the removed buffers' places
-(highlighted), drawn by `make recovery-picture` in rec-top-3.
+Release 1.2's rerouted nets (selected) and the fill in the removed buffers'
+places (highlighted), drawn by `make recovery-picture` in rec-top-3.
 
-| Figure | Release 1.1 top | Release 1.2 top (rec-top-3) |
+| Figure | Release 1.1 top | Release 1.2 top |
 |---|---|---|
 | Hold buffers (front-end, scan, ring, other) | 8,286 (3,728, 2,414, 1,832, 312) | 5,526 (2,500, 1,353, 1,652, 21) |
 | Placed cells, cell area | 28,039, 3,797.9 um2 | 25,279, 3,620.0 um2 |
 | Setup at SS, hold at FF func / shift (sign-off) | +54.9 ps, +13.5 / +5.0 ps | +52.4 ps, +12.9 / +5.5 ps |
 | Flat setup at SS, hold at FF | +8.8 ps, +3.0 ps | +8.8 ps, +2.9 ps (**missed**: no thinner than +3.0 ps) |
 | Power, leakage at TT (sign-off) | 161.19 mW, 0.532 mW | 160.85 mW, 0.5322 mW |
-| Top's own cells' leakage at TT, SS | 13.52, 112.85 uW | 13.41, 111.26 uW |
-| RVT share, top and block | 98.4%, 80.5% | 98.2%, 80.3% |
-| `dfe_top_recovery` sign-off | | SIGNOFF PASS, 30 checks, `[frozen]` included |
-| Own checks (`make recovery-checks`) | | pass: flat timing, view check (+4.4 ps at most, bound +6), scan, four-state reset, Vt mix, layout check as release 1.1 |
+| `dfe_top_recovery` | | SIGNOFF PASS, 29 checks in the clean run, `--release` 30 checks |
+| Own checks (`make recovery-checks`) | | pass: flat timing, view check, scan, four-state reset, Vt mix, layout check as release 1.1 |
 
-Flat hold at FF misses the target by 0.1 ps at `ring_in_valid`, whose path
-has no removal (its neighbours' new wires moved it); after three attempts
-it stands in `signoff/pending` with its figure and cause. The ECO's timing
-agrees with sign-off's within 0.001 ps at FF on all 2,064 endpoints that
-the repair after detailed routing padded, on both tops. The tile is not
-changed: by the same choice, 959 of its 2,621 hold buffers look unneeded
-(unrouted, and not in flat timing).
-
-`make handoff` with design `recovery` ran on this session's build at
-commit 0292106 (120 files, 1,838.8 MB). Not yet run for 1.2: the clean
-`make signoff` with all seven configurations and the hand-off in it, and
-`signoff run --release` on `dfe_lane_step` and `dfe_top_recovery`. Until
-they pass, release 1.1 below is the latest release.
+Release 1.2's flat hold at FF misses its target by 0.1 ps at
+`ring_in_valid`, whose path has no removal; it stands in `signoff/pending`.
+Its tile is release 1.1's, with the reset faults above.
 
 **Release 1.1 is commit 333ea53.** It changes the reset value of STEP from
 0xA888 to 0x9576, so that a floating tap placed at its reflection settles
-without a STEP write, as a functional ECO on release 1.0's layouts
-([runs/step_eco.rst](runs/step_eco.rst), [runs/step_function.rst](runs/step_function.rst)).
-The tile after its leakage recovery gets new cones for the 24 registers
-whose reset value changes, placed beside them, repaired for slew and hold,
-and routed with every other wire kept. The top's layout is unchanged and is
-signed off again over the tile's new views. The RTL and bench changes are
-patches in `eco/step`, so `make` still rebuilds release 1.0.
+without a STEP write, as a functional ECO on release 1.0's tile after its
+leakage recovery ([runs/step_eco.rst](runs/step_eco.rst)); its clean run and
+release runs are in [runs/clean_signoff_1_1.rst](runs/clean_signoff_1_1.rst).
 
-One `make signoff SIGNOFF_FLAGS=--record`, run from a clean clone of
-commit 333ea53 with an empty `build/`, rebuilt release 1.0's designs and the
-1.1 ECO, signed off all six configurations and ran every own check. Every
-step passed, in 174 minutes; `signoff run --release` then passed on each
-configuration on that run's build
-([runs/clean_signoff_1_1.rst](runs/clean_signoff_1_1.rst)). After
-333ea53, commit afb0bad adds release 1.1's files to `make handoff` and runs
-the hand-off after the STEP top's views exist; the other later commits
-change only documents. Figures from that run (step-lane-10, step-top-4):
+**Release 1.0 is commit 8ea61f8**: the design of commit c55ced4, both
+levels closed and their leakage-recovery ECOs, with the figures of its
+clean run ([runs/clean_signoff.rst](runs/clean_signoff.rst)).
 
-| Configuration or check | Result |
-|---|---|
-| `dfe_lane`, `dfe_top`, `dfe_lane_eco`, `dfe_top_eco` | SIGNOFF PASS (27, 29, 28, 30 checks), figures equal to release 1.0's; `--release`: 28, 30, 29, 31 checks |
-| `dfe_lane_step` | SIGNOFF PASS, 28 checks (`--release`: 29): 169 cells added, 36 removed, 0 moved, 347 nets rerouted on M1 to M6; setup +19.4 ps, hold +16.0 ps, power 15.05 mW, leakage 0.0220 mW |
-| `dfe_top_step` | SIGNOFF PASS, 30 checks (`--release`: 31): setup +54.9 ps, hold +5.0 ps, power 161.19 mW, leakage 0.532 mW |
-| Flat timing of the hierarchy | pass: setup +8.8 ps at SS, hold +3.0 ps at FF, raw reset +132.3 ps, dclk 498.4 to 560.0 ps (skew 61.5 ps) |
-| View check on the new tile views and the top's, SS and FF, both modes | pass: at most +1.9 ps optimistic on the tile, +4.5 ps on the top (bound +6 ps) |
-| Scan, four-state reset, Vt mix, layout check, STEP after reset | pass on both levels; STEP reads 0x9576 after each reset, and the released tile fails with 0xA888; RVT 78.3% in the tile, 80.5% in the block |
-| Tile view at SS | dclk minimum period 935.6 ps against the 941 ps clock (release 1.0's ECO view 938.6 ps) |
-| Equivalence tool on the patched tile | inconclusive in three jobs on step-lane-5 (`tools/logs/equivalence.txt`), not run since; sign-off's equiv and rtl checks passed |
-
-At commit 333ea53, `make handoff` gathers release 1.0's closed and ECO
-designs only, and release 1.1's files lie where `make step-lane` and
-`make step-top` leave them, under `build/step` (release notes, Release
-1.1). From commit afb0bad it gathers them too, as design `step`; that
-hand-off ran on the clean run's build (90 files), not in a clean run.
-
-**Release 1.0 is commit 8ea61f8**: the design of commit c55ced4 with the
-sign-off figures that its clean run recorded. On that run's build,
-`signoff run --release` then passed on all four configurations, with
-nothing open: SIGNOFF PASS on `dfe_lane` (28 checks), `dfe_top` (30),
-`dfe_lane_eco` (29) and `dfe_top_eco` (31), each with the comparison
-against `runs/signoff.csv`.
-
-One `make signoff SIGNOFF_FLAGS=--record`, run from a clean checkout of
-commit c55ced4 with an empty `build/`, rebuilt both levels from the RTL to
-GDS and signed both off, ran the leakage-recovery ECO of both and signed
-those off, ran every own check with its bad case, and built the hand-off
-views. Every step passed:
-
-| Configuration | Verdict | Checks |
-|---|---|---|
-| `dfe_lane` (closed tile) | SIGNOFF PASS | 27 passed |
-| `dfe_top` (closed top, with the tile's views) | SIGNOFF PASS | 29 passed |
-| `dfe_lane_eco` | SIGNOFF PASS | 28 passed, `[frozen]` included |
-| `dfe_top_eco` | SIGNOFF PASS | 30 passed, `[frozen]` included |
-
-Every figure below comes from that run ([runs/clean_signoff.rst](runs/clean_signoff.rst)),
-whose rows are in `runs/signoff.csv`. The RTL is frozen at commit b8e89ca.
-
-| Target (specification) | Tile `dfe_lane` | Top `dfe_top` |
-|---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV), dclk 941 ps, 30 ps uncertainty | +24.5 ps | +138.9 ps; flat +16.4 ps (inside a tile) |
-| Hold at FF, 10 ps uncertainty (rclk 200 ps) | +15.6 ps | +5.0 ps; flat +3.0 ps |
-| Front-end input 330 ps, FEC output 470 ps, ring 3.6 ns | met (tile budgets 250 ps) | met in both modes at SS, TT and FF |
-| dclk insertion <= 595 ps, skew <= 100 ps across the hierarchy | 239 ps mean, skew 20 ps | flat over all 27,279 clock pins: 498.4 to 560.0 ps at SS, skew 61.5 ps |
-| Static drop <= 3% a rail (tile 1%, top 2%) | 0.36% | 1.89% at bumps 50 um apart; sum 2.26% |
-| SLVT <= 35% of the cells | 8.6% | 1.3% of the top's cells, 7.8% with the tiles |
-| RVT >= 30% after the ECO, every timing target met | 78.3% (72.0% before) | 98.4% (96.2% before) |
-| Throughput 25 / 200 symbols a cycle | 25 | 200 |
-| Latency <= 8 / 11 cycles | 5 | 7 |
-| Cells (about 25,000 / 14,000) | 23,360 synthesized, 27,761 placed | 11,877 synthesized, 28,039 placed |
-| Utilization 56%, 1:1.6; outline of the RTL freeze | 56.1%, die 67.068 x 106.110 um (7,116.6 um2, goal 7,117) | die 645.840 x 235.440 um (152,056.6 um2, goal 152,057) |
-| Channels between tiles <= 12 um | | 10.26 um |
-| 12 / 8 scan chains within two flops | 262 to 263 flops | 104 chains of 281 to 282 flops |
-| Power at TT on the workload (SRAMs 3 mW each, estimate) | 15.16 mW | 162.04 mW with the tiles and SRAMs |
-| Mutants caught, coverage | 30/30 and 19/20; 98.4% lines, 96.8% branches | 29/30 and 19/20; 98.2% lines, 97.4% branches |
-
-The leakage-recovery ECO swaps cells with slack one flavour up (SLVT to LVT,
-LVT to RVT) on the routed databases, keeps the clock network, and changes no
-wire ([runs/eco.rst](runs/eco.rst)). Leakage is an estimate from the kit's
-Liberty, and the SRAMs' share from their typical view:
-
-| Figure | Tile before | Tile after | Top before | Top after | Block before | Block after |
-|---|---|---|---|---|---|---|
-| RVT share of the cells | 72.0% | 78.3% | 96.2% | 98.4% | 74.7% | 80.5% |
-| Cells swapped | | 2,151 | | 646 | | 17,854 |
-| Leakage at TT, uW | 26.6 | 21.1 | 17.2 | 13.5 | 745.9 | 698.2 |
-| Leakage at SS, 0.63 V, 100 C, uW | 194.6 | 159.5 | 138.2 | 112.8 | 2,210.5 | 1,904.5 |
-| Power at TT on the workload, mW | 15.16 | 15.08 | 162.04 | 161.38 | 162.04 | 161.38 |
-| Setup at SS / hold at FF, ps | +24.5 / +15.6 | +19.7 / +15.6 | +138.9 / +5.0 | +54.9 / +5.0 | | |
-
-In the rows of cells and leakage, the top's columns count its own cells
-without the tiles and the SRAMs; its power and slack are those of the top's
-sign-off, which holds the tiles and the SRAMs. The block is the eight tiles,
-the top and the four SRAMs (515.6 uW of the leakage at both corners, an
-estimate).
-
-Open:
-
-- Hold margins at the top are thin: +5.0 ps in sign-off and +3.0 ps in flat
-  timing, in releases 1.1 and 1.2. The cause of release 1.1's 8,286 hold
-  buffers is found (the flow's repair after detailed routing, not the
-  router's extraction), and release 1.2's recovery of them is not yet
-  released ([runs/recovery_eco.rst](runs/recovery_eco.rst)).
-- Only flat timing bounds the raw resets from the block's ports to the
-  tiles' synchronizers, since each level's constraints give them the whole
-  941 ps from its own pins.
-- The hand-off of release 1.1's files (commit afb0bad) and the schedule
-  that runs it after the STEP top's views have not run in a clean
-  `make signoff`.
-- The flow's equivalence tool gave no verdict on the patched tile; sign-off's
-  equiv and rtl checks are its proof (release notes, Release 1.1).
-- Three drawn mutants survive (tile 92, top 30 and 97); we found no input
-  sequence that shows any of them at a port.
-- The SRAMs have typical views only, and the bump map is an estimate, so
-  the figures that rest on them are estimates.
-
-Known weaknesses, and what was not run, are in
+Known weaknesses of each release, and what was not run, are in
 [doc/release_notes.rst](doc/release_notes.rst).
 
 ## Using the repository
@@ -188,47 +136,43 @@ The test command, which CI runs from a clean checkout, is
     make ci
 
 It runs the sign-off command's function checks (lock, design, bench,
-mutants, coverage) on both levels, the benches of release 1.1's patched
-copy, the tile's flow through global placement
+mutants, coverage) on both levels, the tile's flow through global placement
 with its gates (unconstrained endpoint, unmatched constraint, illegal
 placement or macro, unconnected supply), the layout check and its failing
 case, the equivalence of the placed tile with the RTL, and the early sign-off
 of both levels, the top's on the routed tile's views.
 
-`make signoff` rebuilds and signs off everything, release 1.0's four
-configurations, release 1.1's two and release 1.2's one, with sign-offs
-side by side within 15 cores and one top sign-off at a time; with release
-1.2 in it, it has not yet run from a clean checkout. Its clean run at commit 333ea53
-took 174 minutes, its last sign-off beside release runs, and the machine's
-memory in use peaked at 37.1 GB of 47. Add `SIGNOFF_FLAGS=--record` to
+`make signoff` builds both levels from the RTL to GDS and signs both off,
+the tile on 7 cores beside the top's layout and the own checks, then the
+top on 8; it runs the own checks with their bad cases, the specification's
+checks in the simulator and the hand-off. Add `SIGNOFF_FLAGS=--record` to
 renew `runs/signoff.csv`.
 
 | Target | What it does |
 |---|---|
 | `make synth`, `place`, `cts`, `grt`, `route`, `final`, `views` | the tile's flow, stage by stage; each stage reruns only when the content of its inputs changed |
 | `make top-synth`, `top-place`, `top-cts`, `top-grt`, `top-route`, `top-final`, `top-views` | the top's flow on the tile's views, and the top's own views |
-| `make signoff-lane`, `signoff-top` | whole sign-off of one closed level |
-| `make eco-lane`, `eco-top` | the leakage-recovery ECO on the routed tile, then on the routed top over the tile ECO's views |
-| `make signoff-lane-eco`, `signoff-top-eco` | whole sign-off of one level's ECO |
-| `make signoff` | every step above, the own checks of both designs, and the hand-off |
-| `make routed-checks`, `eco-checks` | the own checks on the routed levels (with their bad cases) and on the ECO layouts |
+| `make signoff-lane`, `signoff-top` | whole sign-off of one level |
+| `make signoff` | both levels, their sign-offs, the own checks and the hand-off |
+| `make routed-checks` | the own checks on the routed levels, with their bad cases |
 | `make flat-timing`, `flat-timing-fails` | setup, hold, dclk insertion and skew across the whole hierarchy |
 | `make view-check`, `view-check-fails` | each level's timing views against flat timing at every port |
 | `make scan-sim`, `xstate`, `vt-mix` (`LEVEL=dfe_lane` or `dfe_top`) | scan shift simulation, four-state reset check, Vt mix and utilization |
 | `make check-layout`, `check-layout-final` | the tile's floorplan and scan targets, placed or routed |
 | `make scan-sim-fails`, `xstate-fails`, `vt-mix-fails`, `check-layout-fails` | each own check on its bad case under `tests/cases/`, which must fail |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, for each design (closed, eco, step, recovery), with a manifest |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with a manifest |
 | `make cell-classes` | the routed levels' cells by class, and hold cells by endpoint group |
-| `make step-settle`, `ring-bench` | the STEP measurement and the ring's bad frames, on the reference model |
-| `make step-source`, `step-bench`, `step-settle-default` | release 1.1's patched copy of the sources, its bench runs, and the STEP sweep judging the new reset value |
-| `make step-eco-lane`, `step-lane`, `step-top` | release 1.1's patch on the routed tile, the tile's GDS and views, the top's merged GDS |
-| `make signoff-lane-step`, `signoff-top-step`, `step-checks` | release 1.1's sign-offs and own checks |
-| `make step-compare-fails`, `step-value`, `step-value-fails` | the patch against the released tile, and STEP after reset in the four-state run |
-| `make recovery-top`, `signoff-top-recovery`, `recovery-checks` | release 1.2's hold padding recovery on release 1.1's top, its sign-off and own checks |
-| `make recovery-cause`, `recovery-agreement`, `recovery-tile-padding`, `recovery-picture` | the replays of the flow's repair, the ECO's timing against sign-off's, the tile's padding measured, the picture |
+| `make step-settle`, `ring-bench`, `fetch-bench` (each with `-fails`) | the STEP measurement, the ring's bad frames and the top's fetches across a dclk reset, in the simulator |
 | `make bump-sources` | the top's bump feed points for the drop analysis (`signoff/dfe_top.bumps.toml`) |
 | `make num-taps` | the tile synthesized for one, two and three floating taps |
 | `make pictures` | the small layout pictures under `doc/images/` |
+
+The ECOs of releases 1.0 to 1.2 start from release 1.0's layouts, which
+this tree no longer builds. Their make files, scripts and sign-off
+configurations stay in the tree (`eco/`, `tools/recovery_cause.mk`,
+`signoff/*_eco.toml`, `*_step.toml`, `dfe_top_recovery.toml`), outside the
+build and CI, and run at commit d826771, where `make signoff` builds all
+seven configurations of release 1.2.
 
 `build/` holds every output and is never committed.
 
