@@ -101,8 +101,9 @@ configurations with SIGNOFF PASS and the figures of ``runs/signoff.csv``
 (``dfe_top_recovery``: setup +52.4 ps, hold +5.5 ps, cell area 3,620.0 um2,
 power 160.85 mW, leakage 0.5322 mW), every own check with its bad case, and
 the hand-off of the four designs (120 files). ``signoff run --release`` on
-that build then passed on ``dfe_lane_step`` (28 checks) and
-``dfe_top_recovery`` (30 checks). Run record Clean sign-off of
+that build then passed on ``dfe_lane_step`` and ``dfe_top_recovery``, from
+a clone beside the project so that the lock was compared (29 and 31
+checks). Run record Clean sign-off of
 release 1.2.
 
 Weaknesses of 1.2:

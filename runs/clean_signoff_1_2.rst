@@ -20,11 +20,12 @@ of rec-top-3. The recovery ECO removed the same 2,760 hold buffers. In
 ``runs.csv`` this run is lane-route-9, top-route-21, eco-lane-9, eco-top-8,
 step-lane-11, step-top-5 and rec-top-4.
 
-The lock that the sign-off command compares changed before this run: it now
-holds the two limits files, the cell models and the top's channel model,
-and no longer the benches and reference models. No configuration names a
-locked file among its own, so the lock check reads not applicable in every
-configuration, and each passes one check fewer than in release 1.1's runs.
+The clone stood under ``/var/cache``, where the sign-off command finds no
+lock beside the project, so the lock check read not applicable in every
+sign-off of the run and in the first release runs, and each passed one
+check fewer than in release 1.1's runs. The release runs were made again
+from a clone of commit d826771 beside the project (``/work/clean18r``), on
+the same build, and those compared the lock (section Release runs).
 
 Steps
 -----
@@ -108,20 +109,26 @@ Release runs
 
 ``signoff run signoff/NAME.toml --release -j N --out build/release/NAME``
 in the clean clone, on the run's build, after that configuration's
-``--record`` run had ended.
+``--record`` run had ended; then the same from the clone beside the
+project, with ``--out build/release_lock/NAME``, on the same build.
 
-===================== ===== ======= ======= ============ =============
-Configuration         Cores Started Minutes Verdict      Checks passed
-===================== ===== ======= ======= ============ =============
-``dfe_lane_step``     3     03:24   21      SIGNOFF PASS 28
-``dfe_top_recovery``  6     05:37   49      SIGNOFF PASS 30
-===================== ===== ======= ======= ============ =============
+===================== ===== ======= ======= ============ ============= ======
+Configuration         Cores Started Minutes Verdict      Checks passed Lock
+===================== ===== ======= ======= ============ ============= ======
+``dfe_lane_step``     3     03:24   21      SIGNOFF PASS 28            N/A
+``dfe_top_recovery``  6     05:37   49      SIGNOFF PASS 30            N/A
+``dfe_lane_step``     3     07:07   19      SIGNOFF PASS 29            pass
+``dfe_top_recovery``  5     07:07   54      SIGNOFF PASS 31            pass
+===================== ===== ======= ======= ============ ============= ======
 
-Each release run compared the figures with ``runs/signoff.csv`` (record)
-and the limits with the lock. The other five configurations were released
-with release 1.0 and 1.1 and were not run with ``--release`` again.
+Each release run compared the figures with ``runs/signoff.csv`` (record),
+and the last two also the limits with the lock. The other five
+configurations were released with release 1.0 and 1.1 and were not run with
+``--release`` again.
 
 The last lines of the release runs::
 
   SIGNOFF PASS dfe_lane_step: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
   SIGNOFF PASS dfe_top_recovery: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS dfe_lane_step: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dfe_top_recovery: 31 passed; not applicable: antenna, rebuilt, faults

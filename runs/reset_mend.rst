@@ -207,7 +207,11 @@ Sign-off
 with an empty ``build/`` (reset-lane-3, reset-top-5) ran from 06:16 to
 07:01, 45 minutes, beside release 1.2's last release run until 06:26; the
 machine's memory in use peaked at 30.2 GB. The tile's DEF is reset-lane-1's
-byte for byte, and the top's is reset-top-4's.
+byte for byte, and the top's is reset-top-4's. The clone stood under
+``/var/cache``, where the sign-off command finds no lock beside the project,
+so each level's lock check read not applicable; ``signoff lock`` and
+``signoff run --only lock`` on both levels from a clone of commit 04a8aa4
+beside the project passed.
 
 ============ ============ ============= ============================================================
 Level        Verdict      Checks passed Figures
@@ -237,8 +241,19 @@ tile's functional view at SS reads up to +9.3 ps more setup slack than flat
 timing at 30 ring ports (``u_lane4/ring_in_data[7]``: view 6,295.93 ps,
 flat 6,286.65 ps), against a bound of +6 ps; release 1.1's tile views were
 at most +1.9 ps. These are hops between tiles with 6.3 ns of slack, which
-flat timing times and passes. The cause was not found. ``make
-view-check-fails`` did not run, since the step stopped at the failure.
+flat timing times and passes. ``make view-check-fails`` did not run, since
+the step stopped at the failure.
+
+A path report of that hop in both sessions (run beside, on the same build)
+puts the difference on the receiving tile. Both read the same arrival at
+``u_lane4/ring_in_data[7]`` (997.15 and 997.69 ps), with a slew of 33.9 ps.
+Flat timing then needs 818.5 ps through the input buffer, five hold buffers
+and the H1 register's input logic, plus 19.6 ps of setup, less 109.4 ps of
+capture clock inside the tile: 728.7 ps, where the view's setup arc gives
+720.0 ps. The view constraints drive no input (no driving cell, so that the
+model counts none), so the arc may have been taken at a sharp input slope;
+the input buffer alone is slower by about that much at 33.9 ps. This was not
+confirmed, and the cause stays open.
 
 Not run: ``signoff run --release`` on both levels; the new tests with two or
 three floating taps; the top's ``fetch_resets`` rounds 1 to 3 inside

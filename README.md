@@ -36,10 +36,12 @@ slew repair for the inputs that case analysis holds, and M5 straps every
 One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
 e6db80a with an empty `build/` (reset-lane-3 and reset-top-5) built both
 levels from the RTL to GDS in 45 minutes: `dfe_lane` and `dfe_top` ended in
-SIGNOFF PASS (26 and 28 checks), the specification's checks, scan, four-state
-reset, Vt mix, layout check and flat timing passed with their bad cases, and
-the hand-off gathered 30 files. One own check failed: the view check
-(below). The figures ([runs/reset_mend.rst](runs/reset_mend.rst)):
+SIGNOFF PASS (26 and 28 checks; the lock, which the clone's folder could not
+reach, passed on its own from beside the project), the specification's
+checks, scan, four-state reset, Vt mix, layout check and flat timing passed
+with their bad cases, and the hand-off gathered 30 files. One own check
+failed: the view check (below). The figures
+([runs/reset_mend.rst](runs/reset_mend.rst)):
 
 | Target (specification) | Tile `dfe_lane` | Top `dfe_top` |
 |---|---|---|
@@ -64,7 +66,9 @@ Open at the head:
   ports (hops between tiles with 6.3 ns of slack) the view reads up to
   +9.3 ps more setup slack than flat timing, against a bound of +6 ps
   (release 1.1's views: +1.9 ps at most). The top's views pass. Flat timing,
-  which times each hop, passes; the cause is not found. The clean run's
+  which times each hop, passes. The difference lies in the receiving tile's
+  setup arc (720.0 against 728.7 ps on the worst hop); the cause is not
+  confirmed (run record Reset mend). The clean run's
   routed-checks step stopped there, so `make view-check-fails` did not run
   in it.
 - The ECOs of releases 1.0 to 1.2 are not applied: the tile's RVT share is
@@ -94,7 +98,7 @@ SIGNOFF_FLAGS=--record` from a clean clone of commit d826771 with an empty
 signed off all seven configurations and ran every own check; every step
 passed in 172 minutes, with the figures of `runs/signoff.csv`, and
 `signoff run --release` then passed on `dfe_lane_step` and
-`dfe_top_recovery` on that build
+`dfe_top_recovery` on that build, with the lock compared (29 and 31 checks)
 ([runs/clean_signoff_1_2.rst](runs/clean_signoff_1_2.rst)).
 
 <img src="doc/images/dfe_top_recovery.png" width="720" alt="Recovered top">
@@ -109,7 +113,7 @@ places (highlighted), drawn by `make recovery-picture` in rec-top-3.
 | Setup at SS, hold at FF func / shift (sign-off) | +54.9 ps, +13.5 / +5.0 ps | +52.4 ps, +12.9 / +5.5 ps |
 | Flat setup at SS, hold at FF | +8.8 ps, +3.0 ps | +8.8 ps, +2.9 ps (**missed**: no thinner than +3.0 ps) |
 | Power, leakage at TT (sign-off) | 161.19 mW, 0.532 mW | 160.85 mW, 0.5322 mW |
-| `dfe_top_recovery` | | SIGNOFF PASS, 29 checks in the clean run, `--release` 30 checks |
+| `dfe_top_recovery` | | SIGNOFF PASS, 29 checks in the clean run, `--release` 31 checks with the lock |
 | Own checks (`make recovery-checks`) | | pass: flat timing, view check, scan, four-state reset, Vt mix, layout check as release 1.1 |
 
 Release 1.2's flat hold at FF misses its target by 0.1 ps at
