@@ -267,7 +267,7 @@ signoff:
 	    echo 1 > $(SIGNOFF_LOGS)/$$name.status; fi; }; \
 	after() { for name; do until [ -f $(SIGNOFF_LOGS)/$$name.status ]; do sleep 10; done; done; }; \
 	make="$(MAKE) --no-print-directory"; \
-	( step spec-checks $$make step-settle step-settle-fails ring-bench ring-bench-fails fetch-bench fetch-bench-fails ) & \
+	( step spec-checks $$make step-settle step-settle-fails ring-bench ring-bench-fails fetch-bench fetch-bench-fails taps-bench taps-bench-fails ) & \
 	( step tile-layout $$make views LEVEL=dfe_lane; \
 	  step tile-signoff $$make signoff-lane SIGNOFF_CORES=7 -o build/flow/dfe_lane/final.def ) & \
 	( after tile-layout; \

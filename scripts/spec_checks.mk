@@ -3,6 +3,7 @@
 #   make step-settle | step-settle-fails
 #   make ring-bench | ring-bench-fails
 #   make fetch-bench | fetch-bench-fails
+#   make taps-bench | taps-bench-fails
 
 ifndef check_simulate
 include tools/checks_tools.mk
@@ -124,3 +125,51 @@ fetch-bench-fails:
 	@grep -h -m1 'capture word\|ring_out_data' $(SPEC_OUT)/fetch/bad/fetch/round*.log \
 	  || { cat $(SPEC_OUT)/fetch/bad.txt; echo "fetch-bench failed, but not on a fetched word"; exit 1; }
 	@echo "fetch-bench rejects the bad capture buffer, as it must"
+
+# The reset runs with three floating taps
+# Sign-off's bench and the runs above take the package as it stands, with
+# one floating tap. These take a copy of it with NUM_TAPS = 3: the tile's
+# resets run, the top's reset_phases in two halves (rounds 1 and 2; with
+# three taps both halves don't fit in one run's 7.4 us) and the four rounds
+# of fetch_resets.
+TAPS_PKG := $(SPEC_OUT)/taps3/dfe_pkg.sv
+TAPS_RTL ?= $(RING_RTL)
+TAPS_RUNS := lane:resets top:reset_phases:1 top:reset_phases:2 $(foreach round,0 1 2 3,top:fetch_resets:$(round))
+
+.PHONY: taps-bench taps-bench-fails
+taps-bench:
+	@mkdir -p $(SPEC_OUT)/taps3
+	sed 's/parameter int NUM_TAPS = [0-9]*;/parameter int NUM_TAPS = 3;/' rtl/dfe_pkg.sv > $(TAPS_PKG)
+	@grep -q 'parameter int NUM_TAPS = 3;' $(TAPS_PKG) || { echo "taps-bench: the package copy has no NUM_TAPS = 3"; exit 1; }
+	@printf '%s\n' $(abspath $(patsubst rtl/dfe_pkg.sv,$(TAPS_PKG),$(RING_CELLS) $(filter-out $(RING_TOP_ONLY),$(TAPS_RTL)) \
+	  model/dfe_lane_model.sv tb/dfe_lane_tb.sv)) > $(SPEC_OUT)/taps3/lane.f
+	@printf '%s\n' $(abspath $(patsubst rtl/dfe_pkg.sv,$(TAPS_PKG),$(RING_CELLS) tb/models/fakeram_256x128.v $(TAPS_RTL) \
+	  model/dfe_lane_model.sv model/top_root_model.sv model/dfe_top_model.sv tb/top_channel.sv tb/dfe_top_tb.sv)) \
+	  > $(SPEC_OUT)/taps3/top.f
+	@for list in lane top; do grep -q '/taps3/dfe_pkg.sv$$' $(SPEC_OUT)/taps3/$$list.f && ! grep -q '/rtl/dfe_pkg.sv$$' $(SPEC_OUT)/taps3/$$list.f \
+	  || { echo "taps-bench: the $$list file list does not take the package copy"; exit 1; }; done
+	@status=0; \
+	for run in $(TAPS_RUNS); do \
+	  level=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; round=$${rest#$$test}; round=$${round#:}; \
+	  log=$(SPEC_OUT)/taps3/$$level-$$test$$round.log; \
+	  if $(call check_simulate,$(SPEC_OUT)/taps3/$$level.f,dfe_$${level}_tb,$$log,,+test=$$test $${round:++round=$$round} +period_ns=0.941) \
+	    && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "taps-bench $$level $$test$${round:+ round $$round} PASS"; \
+	  else tail -3 $$log; echo "taps-bench $$level $$test$${round:+ round $$round} FAIL"; status=1; fi; \
+	done; exit $$status
+
+# The same runs on the capture buffer of fetch-bench-fails: a fetch round
+# must fail on a fetched word.
+taps-bench-fails:
+	@mkdir -p $(dir $(FETCH_BAD_BUFFER))
+	sed -e 's/(fetch_take & d_rst_n)/(fetch_take | !d_rst_n)/' \
+	  -e 's/^    if (read_high) begin$$/    if (!d_rst_n) begin\n      fetch_word <= '"'"'0;\n    end else if (read_high) begin/' \
+	  rtl/capture_buffer.sv > $(FETCH_BAD_BUFFER)
+	@grep -q "fetch_word <= '0" $(FETCH_BAD_BUFFER) && grep -q 'fetch_take | !d_rst_n' $(FETCH_BAD_BUFFER) \
+	  || { echo "taps-bench-fails: the capture buffer was not changed"; exit 1; }
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) taps-bench SPEC_OUT=$(SPEC_OUT)/taps3/bad \
+	  TAPS_RTL="$(patsubst rtl/capture_buffer.sv,$(FETCH_BAD_BUFFER),$(RING_RTL))" > $(SPEC_OUT)/taps3/bad.txt 2>&1; then \
+	  cat $(SPEC_OUT)/taps3/bad.txt; echo "taps-bench passed on the bad capture buffer"; exit 1; fi
+	@grep -h -m1 'capture word\|ring_out_data' $(SPEC_OUT)/taps3/bad/taps3/top-fetch_resets*.log \
+	  || { cat $(SPEC_OUT)/taps3/bad.txt; echo "taps-bench failed, but not on a fetched word"; exit 1; }
+	@echo "taps-bench rejects the bad capture buffer, as it must"
