@@ -40,8 +40,9 @@ define synthesize
 endef
 
 # Layout
-# The stock flow runs its steps in laypnr, which takes OpenROAD's commands.
-PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE)
+# The stock flow runs its steps in laypnr, which takes OpenROAD's commands;
+# its own settings are in tools/hooks (TOOL_HOOKS).
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR_EXE) TOOL_HOOKS=$(abspath tools/hooks)
 
 # Equivalence
 # The reference is the RTL with its scan outputs taken off, since the RTL

@@ -38,12 +38,12 @@ TOP_TILE_SHIFT_LIBS = $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_TILE_VIEWS)/dfe
 $(TOP_VIEWS_DIR)/dfe_top_shift_%.lib: private TOP_TILE_LIB_SS = $(TOP_TILE_VIEWS)/dfe_lane_shift_SS.lib
 $(TOP_VIEWS_DIR)/dfe_top_shift_%.lib: private TOP_TILE_LIB_TT = $(TOP_TILE_VIEWS)/dfe_lane_shift_TT.lib
 $(TOP_VIEWS_DIR)/dfe_top_shift_%.lib: private TOP_TILE_LIB_FF = $(TOP_TILE_VIEWS)/dfe_lane_shift_FF.lib
-$(TOP_VIEWS_DIR)/dfe_top_shift_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS_DIR)/dfe_top_shift.sdc flow/dfe_top/views.tcl
+$(TOP_VIEWS_DIR)/dfe_top_shift_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS_DIR)/dfe_top_shift.sdc flow/dfe_top/views.tcl tools/hooks/views.tcl
 	@for file in $(TOP_TILE_SHIFT_LIBS); do test -s $$file || { echo "top-views: $$file is missing, make views LEVEL=dfe_lane writes it"; exit 1; }; done
 	$(call top_view,shift,$*,$(TOP_VIEWS_DIR)/dfe_top_shift.sdc)
 	test -s $@
 
-$(TOP_VIEWS_DIR)/dfe_top_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS_DIR)/dfe_top.sdc flow/dfe_top/views.tcl
+$(TOP_VIEWS_DIR)/dfe_top_%.lib: $(TOP_BUILD)/final.def $(TOP_VIEWS_DIR)/dfe_top.sdc flow/dfe_top/views.tcl tools/hooks/views.tcl
 	$(call top_view,func,$*,$(TOP_VIEWS_DIR)/dfe_top.sdc)
 	test -s $@
 
