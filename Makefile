@@ -194,11 +194,11 @@ level_view = $(FLOW) run RUN_SCRIPT=$(abspath $(LAYOUT_DIR)/views.tcl) RUN_LOG_N
   TILE_VIEWS=$(abspath $(VIEWS_DIR))
 
 # The shift rule has the shorter stem, so make takes it for LEVEL_shift_*
-$(VIEWS_DIR)/$(LEVEL)_shift_%.lib: $(BUILD)/final.def $(VIEWS_DIR)/$(LEVEL)_shift.sdc $(LAYOUT_DIR)/views.tcl
+$(VIEWS_DIR)/$(LEVEL)_shift_%.lib: $(BUILD)/final.def $(VIEWS_DIR)/$(LEVEL)_shift.sdc $(LAYOUT_DIR)/views.tcl tools/hooks/views.tcl
 	$(call level_view,shift,$*,$(VIEWS_DIR)/$(LEVEL)_shift.sdc)
 	test -s $@
 
-$(VIEWS_DIR)/$(LEVEL)_%.lib: $(BUILD)/final.def $(VIEWS_DIR)/$(LEVEL).sdc $(LAYOUT_DIR)/views.tcl
+$(VIEWS_DIR)/$(LEVEL)_%.lib: $(BUILD)/final.def $(VIEWS_DIR)/$(LEVEL).sdc $(LAYOUT_DIR)/views.tcl tools/hooks/views.tcl
 	$(call level_view,func,$*,$(VIEWS_DIR)/$(LEVEL).sdc)
 	test -s $@
 

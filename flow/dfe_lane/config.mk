@@ -96,6 +96,9 @@ export HOLD_SLACK_MARGIN = 20
 # Repairs on global routes see both modes again.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_figures.tcl
+# The nets that only scan_mode drives are repaired to 20% of the 320 ps
+# limit, 64 ps, about the data paths' slew at the gates they share.
+export TILE_STATIC_SLEW_MARGIN = 80
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

@@ -23,6 +23,9 @@ set_propagated_clock [all_clocks]
 
 # The model carries the tile's own clock tree, with no latency from outside
 set_clock_latency -source 0 [all_clocks]
+# Delay calculation as sign-off's, in the layout tool's own settings
+# (TOOL_HOOKS)
+source $::env(TOOL_HOOKS)/views.tcl
 write_timing_model -library_name $view_name $out/$view_name.lib
 
 if {$view_mode eq "func" && $view_corner eq "SS"} {
