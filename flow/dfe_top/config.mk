@@ -102,8 +102,8 @@ export TOP_CENTRE_CELL = BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree_done.tcl
-export TOP_BALANCE_TOLERANCE = 10
-export TOP_BALANCE_OFFSET = 25
+export TOP_BALANCE_OFFSET = 20
+export TOP_BALANCE_STEP = 24
 export TOP_BALANCE_CELL = BUFx4_ASAP7_75t_L
 
 # The ring registers' branch in shift mode, against the other registers'
@@ -111,9 +111,11 @@ export TOP_BALANCE_CELL = BUFx4_ASAP7_75t_L
 export TOP_TEST_CLOCK_TOLERANCE = 20
 
 # The SRAMs' clock comes 50 ps ahead of the registers' mean, from a net of
-# the register tree within 80 um of each pair's buffer.
+# the register tree within 80 um of each pair's buffer, or within 160, 240
+# or 320 um where none nearer comes within 15 ps of that.
 export TOP_SRAM_CLOCK_LEAD = 50
 export TOP_SRAM_CLOCK_REACH = 80
+export TOP_SRAM_CLOCK_TOLERANCE = 15
 export TOP_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
 
 # Repair
@@ -129,7 +131,14 @@ export TOP_GLOBAL_ROUTE_HOLD_MARGIN = -40
 
 # Ring inputs' minimum delay in the repairs, below the SDC's (modes.tcl)
 export TOP_RING_INPUT_HOLD_LEAD = 40
+
+# Front-end inputs' minimum delay in the hold repair after the clock tree,
+# above the SDC's (clock_tree_done.tcl)
+export TOP_FRONT_END_HOLD_CREDIT = 40
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_figures.tcl
+# The nets that only scan_mode drives are repaired to 20% of the 320 ps
+# limit, 64 ps, as in the tile.
+export TOP_STATIC_SLEW_MARGIN = 80
 
 # Detailed routing
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl

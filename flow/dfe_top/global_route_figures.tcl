@@ -33,8 +33,13 @@ foreach name [lsort -unique [lmap item $cases { lindex $item 1 }]] {
 # Static nets
 # No mode times the nets behind scan_mode, so no repair sees their slew, and
 # sizing for area had left an INVx1 there 90 ps over the limit. They get a
-# limit repair with the case analysis lifted. Every net that some mode times
-# is held meanwhile, since the lifted slews would also buffer the reset tree.
+# repair with the case analysis lifted, to the limit less
+# TOP_STATIC_SLEW_MARGIN percent: flat timing takes a pin's worst slew over
+# all its arcs, and a held input at 165 ps, within the limit, slowed a gate
+# on a ring input's path by 6.7 ps that the top's view, written with the
+# input held, does not have (view check, reset-top-10). Every net that some
+# mode times is held meanwhile, since the lifted slews would also buffer
+# the reset tree.
 set drivers {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch]} continue
@@ -63,7 +68,7 @@ foreach item $cases {
 }
 set_mode func
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -verbose -slew_margin $::env(TOP_STATIC_SLEW_MARGIN)
 foreach item $cases {
     lassign $item mode name value
     set_mode $mode
