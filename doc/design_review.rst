@@ -254,7 +254,7 @@ differently from the plan, the fix says how and why.
        cycle before the reset or the word at its address.
      - Tile run ``resets``, top run ``fetch_resets`` and ``make
        fetch-bench`` (pass; they failed before the fix, run record Reset
-       mend).
+       mend); with three floating taps, ``make taps-bench`` (passes).
    * - P7. Reset assertion reached data pins at any phase.
      - Each synchronizer cleared its stages asynchronously, so an ``rrst_n``
        inside a flop's setup window could load part of the holding registers
@@ -265,7 +265,10 @@ differently from the plan, the fix says how and why.
        the synchronized reset changes only at a rising edge of its clock.
      - The assertion in ``reset_sync``, in every run; tile run ``resets`` and
        top run ``reset_phases`` assert each raw reset between edges (pass;
-       they failed before the fix).
+       they failed before the fix), and with three floating taps in ``make
+       taps-bench`` (passes). The tile's ``resets`` run also holds ``rrst_n``
+       low across single edges in test mode, where the synchronized reset
+       must follow the port at once (passes).
 
 Open question
 -------------

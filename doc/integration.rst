@@ -133,10 +133,10 @@ M6 pins). The drops of the levels add.
 ======= ================ ================ ================ ======================
 Rail    Tile (1%)        Top (2%)         Sum (3%)         Runs
 ======= ================ ================ ================ ======================
-VDD     0.44%, 3.1 mV    1.32%, 9.2 mV    1.76%            reset-lane-3,
-                                                           reset-top-5
-VSS     0.34%, 2.4 mV    1.25%, 8.8 mV    1.59%            reset-lane-3,
-                                                           reset-top-5
+VDD     0.44%, 3.1 mV    1.32%, 9.2 mV    1.76%            reset-lane-6,
+                                                           reset-top-14
+VSS     0.35%, 2.4 mV    1.40%, 9.8 mV    1.75%            reset-lane-6,
+                                                           reset-top-14
 ======= ================ ================ ================ ======================
 
 Drop in the chip's own grid and package comes on top of these. The power at
@@ -239,7 +239,8 @@ File                            Contents
 ``lef/LEVEL.lef``               the abstract, signal pins on M4 and M5, supply pins on M6 (tile)
                                 or M9 (top)
 ``lib/LEVEL_CORNER.lib``        the functional timing model at SS, TT and FF, each written in a
-                                session of its own without a driving cell on the ports
+                                session of its own without a driving cell on the ports, with
+                                the inputs of a gate that share a net timed one by one
 ``lib/LEVEL_shift_CORNER.lib``  the same for the scan shift mode, the top's written over the
                                 tile's shift models
 ``verilog/LEVEL.v``             the routed netlist with its scan chains
@@ -276,7 +277,9 @@ target gathers release 1.2's four designs (``HANDOFF_DESIGNS``: ``closed``,
 The timing models were compared with flat timing of the routed hierarchy at
 every port, at SS and FF in both modes (``make view-check``, run record
 Timing views against flat timing). Away from the raw resets they lie within
-6 ps on the optimistic side and 20 ps on the pessimistic side of flat timing.
+6 ps on the optimistic side and 20 ps on the pessimistic side of flat timing;
+on the layouts of reset-lane-6 and reset-top-14 within +3.9 and -5.0 ps
+(run record Reset mend, section View check).
 The functional models time ``drst_n`` and ``rrst_n`` as setup arcs against
 dclk and rclk, and these arcs hold the level's own clock insertion. Our
 constraints bound each raw reset to its synchronizers with ``set_max_delay
@@ -318,10 +321,10 @@ Open items
 
 - Each level's constraints give its raw resets the whole 941 ps from its
   own pins, so neither level's sign-off bounds the path from ``drst_n`` at
-  the block's port to a tile's synchronizer. Flat timing does: +167.9 ps at
-  SS (reset-top-5).
-- Hold margins are small at the top: +8.4 ps in sign-off and +9.6 ps in
-  flat timing at FF (reset-top-5).
+  the block's port to a tile's synchronizer. Flat timing does: +206.4 ps at
+  SS (reset-top-14).
+- Hold margins are small at the top: +13.2 ps in sign-off and +15.1 ps in
+  flat timing at FF (reset-top-14).
 - The figures of the sections above that name an earlier run (lane-route-5,
   top-route-17 and others) come from release 1.0's layouts; the layouts of
   this tree differ in detail, and their sign-off figures are in the README.

@@ -22,49 +22,48 @@ of one domain in traffic (run record Reset mend):
 Both levels are laid out again from the RTL, with release 1.1's STEP reset
 value folded into the sources, so ``make signoff`` builds and signs off
 ``dfe_lane`` and ``dfe_top`` alone. The ECOs of releases 1.0 to 1.2 are not
-applied; their scripts and configurations run at commit d826771. The top's
-flow gives the inputs that case analysis holds a port buffer and a slew
-repair, since no timed path shows their nets to the repairs, and its M5
-straps stand 5.4 um apart over the top's rows for the static drop. The
-layout check follows scan chains through CKINVDC inverters.
+applied; their scripts and configurations run at commit d826771. The flows
+changed for causes read from the layouts (run record Reset mend): both
+levels give ``scan_mode`` a port buffer and repair the nets that only it
+drives to 64 ps of slew; the timing views are written with the inputs of a
+gate that share a net timed one by one, as sign-off times them; the top's
+M5 straps stand 5.4 um apart over its rows; the top's clock tree seeks the
+SRAMs' clock net farther when none near fits, balances its registers to the
+nearest delay cell, and pads the front-end inputs' hold after the tree only
+where they miss by more than 40 ps. The layout check follows scan chains
+through CKINVDC inverters.
 
 It adds the tests of both faults: the tile's ``resets`` run with raw resets
-between edges at four phases and SNAPs across ``drst_n``, and the top's
-``reset_phases`` and ``fetch_resets`` runs, with rounds 1 to 3 of the
-latter in ``make fetch-bench`` and its bad case in ``make
-fetch-bench-fails``.
+between edges at four phases, SNAPs across ``drst_n``, and single-edge
+``rrst_n`` pulses in test mode; the top's ``reset_phases`` and
+``fetch_resets`` runs, with rounds 1 to 3 of the latter in ``make
+fetch-bench``; and ``make taps-bench``, the reset runs of both levels with
+three floating taps, each with its bad case.
 
 What was run: one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-clone of commit e6db80a with an empty build (45 minutes). ``dfe_lane`` and
-``dfe_top`` ended in SIGNOFF PASS (26 and 28 checks; setup +28.8 and +130.9
-ps, hold +16.9 and +8.4 ps, power 15.57 and 164.42 mW), and every own check
-passed with its bad case except the view check (below); the hand-off
-gathered 30 files. An earlier clean run of commit e0e57e9 failed the top's
-netlist simulation on the new assertion at time 0 and its static drop (VSS
-2.12%), and the layout check on a scan chain through a CKINVDC inverter;
-each is fixed (run record Reset mend). Not run: ``signoff run --release``
-on the new layouts, so the head is not a release.
+clone of commit c4a16a7 beside the project with an empty build (57
+minutes). ``dfe_lane`` and ``dfe_top`` ended in SIGNOFF PASS (27 and 29
+checks with the lock; setup +28.0 and +125.7 ps, hold +16.8 and +13.2 ps,
+power 15.58 and 165.27 mW), every own check passed with its bad case, the
+view check among them, and the hand-off gathered 30 files.
+Not run: ``signoff run --release`` on these layouts, so the head is not a
+release.
 
 Weaknesses of the head:
 
-- The view check fails on the tile's functional view at SS: at 30 ring
-  ports the view reads up to +9.3 ps more setup slack than flat timing
-  (bound +6 ps), on hops with 6.3 ns of slack that flat timing passes. The
-  cause is not found.
 - The leakage recovery and the hold padding recovery of releases 1.0 to 1.2
-  are not applied, so the block's power at TT is 164.42 mW (release 1.2:
+  are not applied, so the block's power at TT is 165.27 mW (release 1.2:
   160.85 mW) and the tile's RVT share 63.4% (78.3%).
-- Mutants that survive: the tile's 19 (``u_rclk_reset.scan_mode_n`` stuck
-  at 1, seen only with ``rrst_n`` low in test mode) and the top's 30 and 97.
+- The top's hold buffers move by up to 2,200 between layouts that differ in
+  small ways, and with them its cells and power.
+- Mutants that survive: the top's 30 and 97, which by reading of the RTL no
+  port sequence shows; no tool proved it.
 - Sign-off's bench runs round 0 of the top's ``fetch_resets``; rounds 1 to
-  3 run in the simulator only. The S_CAP snapshot that ``drst_n`` no longer
-  clears is not checked at the ports. The new tests ran with one floating
-  tap.
+  3, and the reset runs with three taps, run in the simulator only. The
+  S_CAP snapshot that ``drst_n`` no longer clears can't be told apart at
+  the ports from a cleared one.
 - The edge assertions in ``reset_sync`` start after 20 time units, so a
   reset that changes in the first 20 ns of a simulation is not checked.
-- The router's timing still sees no slew on nets that case analysis holds;
-  the top's flow repairs those after global routing, the tile's flow does
-  not (its sign-off passes the slew limits).
 
 Release 1.2
 -----------

@@ -25,6 +25,22 @@ reset-top-4  the top with M5 straps every 5.4 um (commit e6db80a), with
              ``--only slack,electrical,ir``
 reset-lane-3 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
 reset-top-5  commit e6db80a (section Sign-off)
+reset-lane-4 the tile with the static nets' slew repair, from global routing
+             on (section View check)
+reset-top-6  the top over reset-lane-4's views
+reset-top-7  the same with the SRAM clock's wider reach
+reset-lane-5 reset-lane-4's DEF with views written as sign-off times
+reset-top-8  the top over reset-lane-5's views
+reset-top-9  the same with the balance to the nearest cell, 20 ps after
+             the tiles
+reset-top-10 the same with the front-end inputs' hold credit after the tree
+reset-top-11 the same with the hold margin after the tree at 0 in place of
+             the credit (not kept)
+reset-top-12 reset-top-10 again, with the same figures; the top's view failed the
+             view check at one port
+reset-top-13 the same with the top's static nets repaired to 64 ps
+reset-lane-6 ``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of
+reset-top-14 commit c4a16a7 beside the project (section Second sign-off)
 ============ =================================================================
 
 The faults
@@ -252,11 +268,197 @@ and the H1 register's input logic, plus 19.6 ps of setup, less 109.4 ps of
 capture clock inside the tile: 728.7 ps, where the view's setup arc gives
 720.0 ps. The view constraints drive no input (no driving cell, so that the
 model counts none), so the arc may have been taken at a sharp input slope;
-the input buffer alone is slower by about that much at 33.9 ps. This was not
-confirmed, and the cause stays open.
+the input buffer alone is slower by about that much at 33.9 ps. That guess
+was wrong: the view's tables do follow the input slope, and section View
+check gives the cause found later.
 
-Not run: ``signoff run --release`` on both levels; the new tests with two or
+Not run in that clean run (the later sections cover the first two):
+``signoff run --release`` on both levels; the new tests with two or
 three floating taps; the top's ``fetch_resets`` rounds 1 to 3 inside
 sign-off's bench (they run in the simulator). The S_CAP snapshot that
 ``drst_n`` no longer clears is not checked at the ports, since S_CAP reads 0
 both before and after such a reset in these tests.
+
+View check
+----------
+
+Two causes put the tile's views outside the view check's bounds, one after
+the other; both lay in how the tile's view and flat timing see the same
+gates, not in the tile's timing.
+
+**Slew of the static nets.** Flat timing takes each pin's worst slew over
+all of its arcs. On the worst hop (``u_lane3`` to ``u_lane4``,
+``ring_in_data[7]``) the receiving tile's path runs through a NAND2 whose
+other input comes from ``scan_mode`` (the gate that holds the ring inputs in
+test mode). No mode times the nets behind ``scan_mode``, so no repair had
+seen their slew: that input had 196 ps at SS in flat timing (within the 320
+ps limit), which sta also gave the NAND2's output (98.7 ps against 62.6 ps
+in the tile alone), and the OR2 after it took 9.2 ps more. The tile's view
+is written with ``scan_mode`` held, so those nets carry no slew there. After
+global routing the tile's flow now gives ``scan_mode`` its port buffer and
+repairs the nets that no mode times with the case analysis lifted, as the
+top's flow already did, to 64 ps (``TILE_STATIC_SLEW_MARGIN`` 80 of the 320
+ps limit), about the data paths' slew at the gates that they share: five
+buffers and five resized cells (reset-lane-4). The view's most optimistic
+port then read +0.7 ps.
+
+**Inputs that share a net.** The same check (reset-top-6) then found the
+view 22.6 ps pessimistic at 15 ring ports, beyond the -20 ps bound. On the
+worst (``u_lane3/ring_out_data[26]``) the receiving tile's setup arc read
+1,535.1 ps in the view and 1,512.6 ps in flat timing. Stage by stage, an
+OA332x1 whose A1 and B1 share a net took 97.4 ps in the tile alone and 78.0
+ps in flat timing: the layout tool's delay calculation adds a term for
+inputs that switch together (15.9 ps there), which sign-off and flat timing
+do not. Both levels' ``views.tcl`` now source a tool hook that times such
+inputs one by one (reset-lane-5); the arc fell to 1,495.8 ps at zero slew
+and matches flat timing.
+
+With both, every port of the tile's views lies within the bounds in both
+modes and corners: at most +1.9 ps optimistic (FF, ``u_lane0/ring_in_data[26]``)
+and -1.9 ps pessimistic (SS). The tile's layout is reset-lane-4's, and its
+whole sign-off passed (SIGNOFF PASS, 28 checks; setup +28.0 ps, hold +16.8
+ps, 15.58 mW).
+
+The top's view, written the same way over the new layout (reset-top-12),
+then read +6.6 ps at ``ring_in_data[19]`` (bound +6), by the same first
+cause at the top: an AOI21 on that input's path has an input held at 1 with
+165 ps of slew in flat timing, which slowed the AND5 after it by 6.7 ps.
+The top's flow had repaired its static nets to the 320 ps limit; it now
+repairs them to 64 ps as the tile's does (reset-top-13).
+
+The top over the new views
+--------------------------
+
+Every top laid out over the new tile views had 1,200 to 2,200 more hold
+buffers than reset-top-5 (8,379), though the tile's LEF and the top's
+netlist were the same. Read from the layouts:
+
+- The SRAM pairs' clock is taken from the register tree's net nearest the
+  target, within 80 um. In reset-top-6 every net within reach was a late
+  leaf net, and the SRAMs were clocked 68 ps after the target. The reach
+  now grows in steps of 80 um up to 320 um until a net comes within 15 ps
+  (``TOP_SRAM_CLOCK_TOLERANCE``): 20 and 34 ps after it, and 946 fewer hold
+  buffers (reset-top-7).
+- The balance added delay cells while the top's registers were more than
+  10 ps ahead of the target, 25 ps after the tiles' mean. From the estimate
+  after the tree to the routed layout the top's registers moved 21.1 ps
+  (reset-top-5) and 18.5 ps (reset-top-8) earlier against the tiles'. In
+  reset-top-8 a fourth 24 ps cell left them 17.9 ps after the tiles' in the
+  routed top, and each hold path into the top's registers from the ports
+  and from the tiles' outputs was padded for it. The balance now aims 20 ps
+  after the tiles' mean and adds a cell only while it brings the registers
+  nearer (more than half a cell early): three cells, 7.5 ps ahead of the
+  tiles' in the routed top, and 317 fewer hold buffers (reset-top-9).
+- Most hold buffers pad the front-end inputs into the feeder registers
+  (5,085 of 10,036 in reset-top-9, for 1,616 inputs). Their hold rests on
+  each feeder register's clock against the ports' reference register, which
+  the tree's gated branches spread by some 50 ps (at FF, lane 3's feeder
+  registers 55 ps after the reference in lane 6's feeder), and 931 of them
+  ended 40 to 60 ps over hold at FF where the repair after detailed routing
+  keeps 10 ps. The hold repair after the tree now takes these inputs'
+  minimum delay 40 ps higher (``TOP_FRONT_END_HOLD_CREDIT``), so that they
+  are padded there only where they miss by more, and otherwise on the
+  global routes and the extracted wires: 334 ended 40 to 60 ps over, and
+  the top had 421 fewer cells (reset-top-10). Lowering the hold margin of
+  that repair to 0 for every path instead gave 29,625 cells (reset-top-11)
+  and was not kept.
+
+================================ ============ ============ ============ ============ ============ ============ ============
+Figure (flow)                    reset-top-5  reset-top-6  reset-top-7  reset-top-8  reset-top-9  reset-top-10 reset-top-13
+================================ ============ ============ ============ ============ ============ ============ ============
+Hold buffers                     8,379        10,504       9,558        10,353       10,036       9,641        9,894
+Cells                            27,558       29,735       29,289       29,457       29,143       28,722       29,013
+Top's registers vs tiles' (SS)   -1.6 ps      \-           \-           +17.9 ps     -7.5 ps      0.0 ps       -1.7 ps
+================================ ============ ============ ============ ============ ============ ============ ============
+
+The last column is the top with its static nets repaired to 64 ps (section
+View check), whose hold buffers moved by 253 from reset-top-10's with no
+other change of the flow: the count moves with small changes of the
+layout, and none of the fixes above removes that.
+
+The cells that the specification estimates for the top (14,000) are the
+synthesized ones, 11,878. The placed count stands above the 28,000 that the
+limits file plans only through the hold buffers; sign-off's size check
+bounds the synthesized cells (11,869 without buffers and ties, at most
+42,000). The extra hold buffers cost power against reset-top-5's layout
+(165.27 against 164.42 mW in sign-off).
+
+Tests added
+-----------
+
+- The tile's ``resets`` run ends in test mode: the ring node on dclk
+  through the test clock mux, its inputs held, and ``rrst_n`` low across
+  one rising edge at four phases, after which the ring output must read 0
+  (between those edges it carries the response bit of the held input, a
+  read of address 0). This catches the tile's mutant 19, the bypass's
+  ``scan_mode_n`` stuck at 1, with which the synchronized reset would follow
+  the stages for two edges: sign-off's mutants on the tile now catch 30 of
+  30 drawn and 20 of 20 control mutants.
+- ``make taps-bench`` runs the tile's ``resets``, the top's
+  ``reset_phases`` and the four rounds of ``fetch_resets`` on a copy of
+  the package with three floating taps, in the simulator. With three taps
+  the top's two halves of ``reset_phases`` don't fit one run's 7.4 us (the
+  watchdog stopped the run after its last phase), so the run now takes
+  ``+round=1`` and ``+round=2`` for the dclk and the rclk half; round 0,
+  which sign-off's bench runs, keeps both. ``make taps-bench-fails`` runs
+  the same on the capture buffer of ``fetch-bench-fails`` and fails on a
+  fetched word.
+
+The top's mutants 30 and 97 still survive. Neither is reached by any port
+sequence, by reading of the RTL (no tool proved it):
+
+- 30 inverts bit 5 of ``u_lane3``'s tap amplitude accumulator's reset
+  value, a fraction bit. Every reset of the dclk domain is followed by the
+  reload, which writes TAP0_AMP and so loads the accumulator whole with the
+  forced value and a zero fraction before the lane runs (decisions and
+  updates wait for READY). The mutated reset value never reaches an update.
+- 97 lets every transfer to the root start an SRAM read, not only a
+  CAP_ADDR transfer. The read is taken only outside FILL and RUN, and its
+  word is kept only when the next cycle's load is a CAP_ADDR transfer, whose
+  own read in the cycle before sets the same state. The extra reads change
+  the SRAMs' pins while idle and two registers that nothing reads before
+  the next CAP_ADDR transfer sets them again.
+
+Sign-off's prover starts from zeros with the tile instances cut out, and
+leaves both undecided.
+
+The S_CAP snapshot that ``drst_n`` no longer clears is not seen at the
+ports either: the cleared hold register read 0, and S_CAP reads 0 after any
+dclk reset, since the capture state restarts at IDLE.
+
+Second sign-off
+---------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit
+c4a16a7 beside the project, with an empty ``build/`` (reset-lane-6,
+reset-top-14), ran from 09:59 to 10:56, 57 minutes, and every step passed;
+the machine's memory in use peaked at 27.5 GB, with runs outside it on the
+machine. The tile's DEF is reset-lane-4's and the top's reset-top-13's,
+byte for byte. The clone stood beside the project, so both levels compared
+the lock.
+
+============ ============ ============= ============================================================
+Level        Verdict      Checks passed Figures
+============ ============ ============= ============================================================
+``dfe_lane`` SIGNOFF PASS 27            setup +28.0 ps, hold +16.8 ps, power 15.58 mW, drop 0.44%
+``dfe_top``  SIGNOFF PASS 29            setup +125.7 ps, hold +13.2 ps, power 165.27 mW, drop 1.40%
+============ ============ ============= ============================================================
+
+Mutants: the tile's 30 of 30 drawn and 20 of 20 control mutants, the top's
+29 of 30 and 19 of 20 (survivors 30 and 97, section Tests added). Coverage:
+98.4% of lines and 96.8% of branches in the tile, 98.6% and 97.8% at the
+top.
+
+The own checks passed with their bad cases: the specification's checks
+(``step-settle``, ``ring-bench``, ``fetch-bench``, ``taps-bench``), the
+layout check (27 items), scan shift through every chain (12 of 262 and 263
+flops in the tile, 104 of 281 and 282 at the top), the four-state reset
+check, the Vt mix (tile RVT 63.4%, SLVT 9.8%; top with its tiles 67.2% and
+8.8%), flat timing (setup +18.5 ps at SS, hold +15.1 ps at FF, shift
++700.9 and +15.1 ps; dclk insertion 517.5 to 573.7 ps at SS, skew 56.2 ps)
+and the view check (section View check), and the hand-off gathered 30
+files (477.6 MB). Outside the clean run, on the same layouts, flat timing
+gives the raw reset ``drst_n`` +206.4 ps at SS to the last tile's
+synchronizer.
+
+Not run: ``signoff run --release`` on these layouts.

@@ -105,3 +105,15 @@ reset-top-3,2026-12-25,e0e57e9,dfe_top,GDS and whole sign-off in a clean make si
 reset-top-4,2026-12-25,5a5d8a2+,dfe_top,M5 straps every 5.4 um with signoff --only slack electrical ir (pass; VSS 0.94%),130.9,0.0,8.4,140,,,,27558
 reset-lane-3,2026-12-25,e6db80a,dfe_lane,GDS and whole sign-off in a clean make signoff (SIGNOFF PASS; same DEF as reset-lane-1),28.8,0.0,16.9,0,0,3740.6,56.22,27224
 reset-top-5,2026-12-25,e6db80a,dfe_top,GDS and whole sign-off in a clean make signoff (SIGNOFF PASS; same DEF as reset-top-4; view check of the tile's views failed at 30 ring ports),130.9,0.0,8.4,140,0,3665.4,44.68,27566
+reset-lane-4,2026-12-25,31488dc+,dfe_lane,global routing to GDS with the static nets' slew repair (view check: tile views at most +0.7 ps optimistic but 22.6 ps pessimistic at 15 ring ports),17.8,0.0,16.6,0,,3741.3,55.73,27230
+reset-lane-5,2026-12-25,31488dc+,dfe_lane,reset-lane-4's DEF with views written with shared-net inputs timed one by one; whole sign-off (SIGNOFF PASS 28 checks),28.0,0.0,16.8,0,0,3741.3,56.23,27230
+reset-top-6,2026-12-25,31488dc+,dfe_top,GDS over reset-lane-4's views (10504 hold buffers; SRAM pairs clocked 68 ps late),127.7,0.0,13.1,,,3918.6,4.56,29735
+reset-top-7,2026-12-25,31488dc+,dfe_top,GDS with the SRAM clock's reach up to 320 um (9558 hold buffers),133.7,0.0,13.2,,,,,29289
+reset-top-8,2026-12-25,31488dc+,dfe_top,GDS over reset-lane-5's views (10353 hold buffers; four balance cells),120.7,0.0,11.6,,,,,29457
+reset-top-9,2026-12-25,31488dc+,dfe_top,GDS with the balance to the nearest cell 20 ps after the tiles (10036 hold buffers),122.8,0.0,13.0,,,,,29143
+reset-top-10,2026-12-25,31488dc+,dfe_top,GDS with the front-end hold credit of 40 ps after the tree (9641 hold buffers),128.0,0.0,15.9,,,,,28722
+reset-top-11,2026-12-25,31488dc+,dfe_top,GDS with the hold margin after the tree at 0 in place of the credit (10526 hold buffers; not kept),127.6,0.0,11.0,,,,,29625
+reset-top-12,2026-12-25,31488dc+,dfe_top,reset-top-10 again with signoff --only slack electrical clocks power ir (pass; 165.33 mW) and the view check (FAIL: the top's view +6.6 ps at ring_in_data[19]),127.8,0.0,13.6,,,,,28722
+reset-top-13,2026-12-25,eb55a1d+,dfe_top,GDS with the top's static nets to 64 ps with signoff --only slack electrical (pass) and the view check (PASS),125.7,0.0,13.2,,,,,29013
+reset-lane-6,2026-12-25,c4a16a7,dfe_lane,GDS and whole sign-off in a clean make signoff with the lock (SIGNOFF PASS 27 checks; same DEF as reset-lane-4),28.0,0.0,16.8,0,0,3741.3,56.23,27230
+reset-top-14,2026-12-25,c4a16a7,dfe_top,GDS and whole sign-off in a clean make signoff with the lock (SIGNOFF PASS 29 checks; same DEF as reset-top-13; every own check passed),125.7,0.0,13.2,,0,3871.5,,29021

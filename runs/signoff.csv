@@ -2,19 +2,19 @@ name,figure,value
 dfe_lane,bench_cycles,28855
 dfe_lane,bench_latency_cycles,5
 dfe_lane,bench_symbols_per_cycle,25
-dfe_lane,cell_area_um2,3740.63
+dfe_lane,cell_area_um2,3741.32
 dfe_lane,core_area_um2,6712.87
 dfe_lane,die_area_um2,7081.33
 dfe_lane,excepted_endpoints,2112
 dfe_lane,exceptions,8
-dfe_lane,hold_slack_ns,0.016852
+dfe_lane,hold_slack_ns,0.016811
 dfe_lane,max_delays_ns,0.941
 dfe_lane,period_ns,0.941
-dfe_lane,power_mw,15.5736
-dfe_lane,setup_slack_ns,0.028841
+dfe_lane,power_mw,15.5773
+dfe_lane,setup_slack_ns,0.02804
 dfe_lane,synth_cells,22869
 dfe_lane,timed_endpoints,18920
-dfe_lane,wire_length_um,150023
+dfe_lane,wire_length_um,149990
 dfe_lane_eco,bench_cycles,28855
 dfe_lane_eco,bench_latency_cycles,5
 dfe_lane_eco,bench_symbols_per_cycle,25
@@ -50,19 +50,19 @@ dfe_lane_step,wire_length_um,143825
 dfe_top,bench_cycles,4562
 dfe_top,bench_latency_cycles,7
 dfe_top,bench_symbols_per_cycle,200
-dfe_top,cell_area_um2,3665.43
+dfe_top,cell_area_um2,3871.46
 dfe_top,core_area_um2,148168
 dfe_top,die_area_um2,151955
 dfe_top,excepted_endpoints,2146
 dfe_top,exceptions,9
-dfe_top,hold_slack_ns,0.008402
+dfe_top,hold_slack_ns,0.013207
 dfe_top,max_delays_ns,0.941
 dfe_top,period_ns,0.941
-dfe_top,power_mw,164.422
-dfe_top,setup_slack_ns,0.130857
+dfe_top,power_mw,165.271
+dfe_top,setup_slack_ns,0.125732
 dfe_top,synth_cells,11878
 dfe_top,timed_endpoints,24952
-dfe_top,wire_length_um,604759
+dfe_top,wire_length_um,612916
 dfe_top_eco,bench_cycles,4562
 dfe_top_eco,bench_latency_cycles,7
 dfe_top_eco,bench_symbols_per_cycle,200

@@ -14,7 +14,7 @@ buffer in four 256x128 SRAMs.
 The routed top after the reset mend (645.4 x 235.4 um): the eight tiles in
 one row, the SRAMs north, the front-end bus south and the FEC bus north, the
 ring west. Drawn by `make top-final pictures` in the clean run of commit
-e6db80a (reset-top-5).
+c4a16a7 (reset-top-14).
 
 ## Status
 
@@ -27,62 +27,71 @@ synchronizers now take the raw reset at their first stage only, so the
 synchronized reset changes only at a clock edge, and the snapshot and fetch
 registers keep their values through `drst_n`. Both levels change, with
 release 1.1's STEP reset value (0x9576) folded into the sources, so both
-are laid out again from the RTL with the release flow. Two changes of the
-top's flow came out of the first new top's sign-off: port buffers and a
-slew repair for the inputs that case analysis holds, and M5 straps every
-5.4 um over the top's rows for the static drop. The ECOs of releases 1.0 to
-1.2 start from release 1.0's layouts and are not applied to these.
+are laid out again from the RTL. The ECOs of releases 1.0 to 1.2 start from
+release 1.0's layouts and are not applied to these.
+
+The flows changed on the way, each for a cause read from the layouts (run
+record Reset mend): both levels give `scan_mode` a port buffer and repair
+the nets that only it drives to 64 ps of slew, since flat timing carries a
+held input's slew into functional paths that the levels' timing views
+don't slow; the views are written with the inputs of a gate that share a
+net timed one by one, as sign-off times them; the top's M5 straps stand 5.4
+um apart over its rows; and the top's clock tree seeks the SRAMs' clock net
+farther when none near comes within 15 ps, balances its registers to the
+nearest delay cell, and pads the front-end inputs' hold after the tree only
+where they miss by more than 40 ps.
 
 One `make signoff SIGNOFF_FLAGS=--record` from a clean clone of commit
-e6db80a with an empty `build/` (reset-lane-3 and reset-top-5) built both
-levels from the RTL to GDS in 45 minutes: `dfe_lane` and `dfe_top` ended in
-SIGNOFF PASS (26 and 28 checks; the lock, which the clone's folder could not
-reach, passed on its own from beside the project), the specification's
-checks, scan, four-state reset, Vt mix, layout check and flat timing passed
-with their bad cases, and the hand-off gathered 30 files. One own check
-failed: the view check (below). The figures
-([runs/reset_mend.rst](runs/reset_mend.rst)):
+c4a16a7 beside the project, with an empty `build/` (reset-lane-6 and
+reset-top-14), built both levels from the RTL to GDS in 57 minutes, and
+every step passed: `dfe_lane` and `dfe_top` ended in SIGNOFF PASS (27 and
+29 checks, the lock compared), the specification's checks (with three
+floating taps too), scan, four-state reset, Vt mix, layout check, flat
+timing and the view check passed with their bad cases, and the hand-off
+gathered 30 files. The figures ([runs/reset_mend.rst](runs/reset_mend.rst),
+`runs/signoff.csv`):
 
 | Target (specification) | Tile `dfe_lane` | Top `dfe_top` |
 |---|---|---|
-| Setup at SS (0.63 V, 100 C, 5% OCV), dclk 941 ps, 30 ps uncertainty | +28.8 ps | +130.9 ps; flat +19.4 ps |
-| Hold at FF, 10 ps uncertainty (rclk 200 ps) | +16.9 ps | +8.4 ps; flat +9.6 ps |
+| Setup at SS (0.63 V, 100 C, 5% OCV), dclk 941 ps, 30 ps uncertainty | +28.0 ps | +125.7 ps; flat +18.5 ps |
+| Hold at FF, 10 ps uncertainty (rclk 200 ps) | +16.8 ps | +13.2 ps; flat +15.1 ps |
 | Front-end input 330 ps, FEC output 470 ps, ring 3.6 ns | met (tile budgets 250 ps) | met in both modes at SS, TT and FF |
-| dclk insertion <= 595 ps, skew <= 100 ps across the hierarchy | 243 ps mean, skew 16 ps | flat over all 27,279 clock pins: 490.7 to 561.3 ps at SS, skew 70.6 ps |
-| Static drop <= 3% a rail (tile 1%, top 2%) | 0.44% | 1.32% at bumps 50 um apart; sum 1.76% |
-| SLVT <= 35% of the cells | 9.8% | 3.2% of the top's cells, 9.0% with the tiles |
-| RVT >= 30% | 63.4% | 94.1%, 66.8% with the tiles |
+| dclk insertion <= 595 ps, skew <= 100 ps across the hierarchy | 243 ps mean, skew 16 ps | flat over all 27,279 clock pins: 517.5 to 573.7 ps at SS, skew 56.2 ps |
+| Static drop <= 3% a rail (tile 1%, top 2%) | 0.44% VDD, 0.35% VSS | 1.32% VDD, 1.40% VSS at bumps 50 um apart; sums 1.76% and 1.75% |
+| SLVT <= 35% of the cells | 9.8% | 1.3% of the top's cells, 8.8% with the tiles |
+| RVT >= 30% | 63.4% | 96.1%, 67.2% with the tiles |
 | Throughput 25 / 200 symbols a cycle, latency <= 8 / 11 cycles | 25, 5 | 200, 7 |
-| Cells (about 25,000 / 14,000) | 22,869 synthesized, 27,224 placed | 11,878 synthesized, 27,566 placed |
+| Cells (about 25,000 / 14,000) | 22,869 synthesized, 27,230 placed | 11,878 synthesized, 29,021 placed |
 | Utilization 56%, 1:1.6 | 55.7%, die 66.906 x 105.840 um | die 645.408 x 235.440 um, channels 10.42 um |
 | 12 / 8 scan chains within two flops | 262 to 263 flops | 104 chains of 281 to 282 flops |
-| Power at TT on the workload (SRAMs 3 mW each, estimate), leakage | 15.57 mW, 0.0287 mW | 164.42 mW, 0.545 mW with the tiles and SRAMs |
-| Mutants caught, coverage | 29/30 and 20/20; 98.4% lines, 96.8% branches | 29/30 and 19/20; 98.6% lines, 97.8% branches |
+| Power at TT on the workload (SRAMs 3 mW each, estimate), leakage | 15.58 mW, 0.0287 mW | 165.27 mW, 0.536 mW with the tiles and SRAMs |
+| Mutants caught, coverage | 30/30 and 20/20; 98.4% lines, 96.8% branches | 29/30 and 19/20; 98.6% lines, 97.8% branches |
+
+The top's placed cells stand above the 28,000 that its limits file plans
+through the hold buffers alone (9,894); sign-off's size check bounds the
+synthesized cells, 11,869 without buffers and ties against at most 42,000.
+The raw reset `drst_n` reaches the last tile's synchronizer with +206.4 ps
+at SS in flat timing (outside the clean run, on the same layouts).
 
 Open at the head:
 
-- Not released: `signoff run --release` has not run on these layouts.
-- The view check fails on the tile's functional view at SS: at 30 ring
-  ports (hops between tiles with 6.3 ns of slack) the view reads up to
-  +9.3 ps more setup slack than flat timing, against a bound of +6 ps
-  (release 1.1's views: +1.9 ps at most). The top's views pass. Flat timing,
-  which times each hop, passes. The difference lies in the receiving tile's
-  setup arc (720.0 against 728.7 ps on the worst hop); the cause is not
-  confirmed (run record Reset mend). The clean run's
-  routed-checks step stopped there, so `make view-check-fails` did not run
-  in it.
+- Not released: `signoff run --release` has not yet run on these layouts.
 - The ECOs of releases 1.0 to 1.2 are not applied: the tile's RVT share is
   63.4% (release 1.2: 78.3%) and the top keeps the flow's hold padding, so
-  the block's power is 164.42 mW against release 1.2's 160.85 mW.
-- Surviving mutants: in the tile, 19 (`u_rclk_reset.scan_mode_n` stuck at
-  1, which shows only with `rrst_n` low in test mode); at the top, 30 and
-  97, as in every release. No test was added for them.
+  the block's power is 165.27 mW against release 1.2's 160.85 mW.
+- The top's hold buffers differ by up to 2,200 between layouts that differ
+  only in small ways (9,641 to 10,526 over the new views, 8,379 before), so
+  its cell count and power move with them; the run record gives the causes
+  found so far.
+- Surviving mutants: at the top, 30 and 97, as in every release. By
+  reading of the RTL no port sequence shows either (run record Reset
+  mend, section Tests added); no tool proved it. The tile's 19 is caught
+  by the test-mode part of its `resets` run.
 - The top's `fetch_resets` runs round 0 in sign-off's bench, which has
-  twelve runs at each level; rounds 1 to 3 run in the simulator (`make
-  fetch-bench`). The S_CAP snapshot kept through `drst_n` is not checked at
-  the ports, and the new tests ran with one floating tap only.
-- Hold margins at the top stay small: +8.4 ps in sign-off, +9.6 ps in flat
-  timing.
+  twelve runs at each level; rounds 1 to 3 and the runs with three floating
+  taps run in the simulator (`make fetch-bench`, `make taps-bench`). The
+  S_CAP snapshot kept through `drst_n` can't be told at the ports from one
+  cleared by it, since S_CAP reads 0 after any dclk reset.
 - The SRAMs have typical views only, and the bump map is an estimate, so
   the figures that rest on them are estimates.
 
@@ -166,7 +175,7 @@ renew `runs/signoff.csv`.
 | `make scan-sim-fails`, `xstate-fails`, `vt-mix-fails`, `check-layout-fails` | each own check on its bad case under `tests/cases/`, which must fail |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels, with a manifest |
 | `make cell-classes` | the routed levels' cells by class, and hold cells by endpoint group |
-| `make step-settle`, `ring-bench`, `fetch-bench` (each with `-fails`) | the STEP measurement, the ring's bad frames and the top's fetches across a dclk reset, in the simulator |
+| `make step-settle`, `ring-bench`, `fetch-bench`, `taps-bench` (each with `-fails`) | the STEP measurement, the ring's bad frames, the top's fetches across a dclk reset, and the reset runs with three floating taps, in the simulator |
 | `make bump-sources` | the top's bump feed points for the drop analysis (`signoff/dfe_top.bumps.toml`) |
 | `make num-taps` | the tile synthesized for one, two and three floating taps |
 | `make pictures` | the small layout pictures under `doc/images/` |
