@@ -1,11 +1,11 @@
 Larimar-DFE release notes
 =========================
 
-After release 1.2 (not released)
---------------------------------
+After release 1.2: commit c4a16a7, not numbered
+-----------------------------------------------
 
-The development head mends two faults of releases 1.1 and 1.2 at a reset
-of one domain in traffic (run record Reset mend):
+Commit c4a16a7 mends two faults of releases 1.1 and 1.2 at a reset of one
+domain in traffic (run record Reset mend):
 
 - A SNAP or CAP_ADDR transfer acknowledged before a ``drst_n`` finished
   from the stale acknowledge after the reset, with the shadows or CAP_WORD
@@ -46,16 +46,18 @@ minutes). ``dfe_lane`` and ``dfe_top`` ended in SIGNOFF PASS (27 and 29
 checks with the lock; setup +28.0 and +125.7 ps, hold +16.8 and +13.2 ps,
 power 15.58 and 165.27 mW), every own check passed with its bad case, the
 view check among them, and the hand-off gathered 30 files.
-Not run: ``signoff run --release`` on these layouts, so the head is not a
-release.
+``signoff run --release`` on that build, from the same clone, then passed
+on both levels (28 and 30 checks, with the lock). Commit c4a16a7 thus
+passes the release bars; it carries no release number.
 
 Weaknesses of the head:
 
 - The leakage recovery and the hold padding recovery of releases 1.0 to 1.2
   are not applied, so the block's power at TT is 165.27 mW (release 1.2:
   160.85 mW) and the tile's RVT share 63.4% (78.3%).
-- The top's hold buffers move by up to 2,200 between layouts that differ in
-  small ways, and with them its cells and power.
+- The top's hold buffers moved between 9,558 and 10,526 over the new tile
+  views as the top's flow changed in small ways (8,379 before them), and
+  with them its cells and power.
 - Mutants that survive: the top's 30 and 97, which by reading of the RTL no
   port sequence shows; no tool proved it.
 - Sign-off's bench runs round 0 of the top's ``fetch_resets``; rounds 1 to

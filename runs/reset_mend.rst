@@ -461,4 +461,29 @@ files (477.6 MB). Outside the clean run, on the same layouts, flat timing
 gives the raw reset ``drst_n`` +206.4 ps at SS to the last tile's
 synchronizer.
 
-Not run: ``signoff run --release`` on these layouts.
+Release bars
+------------
+
+``signoff run --release`` then ran on the clean run's build, from the same
+clone beside the project, one level at a time (10:56 to 11:37). Both
+passed, with the lock and the figures of ``runs/signoff.csv`` compared.
+Excerpts of the two reports:
+
+::
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        30 of 30 items passed, 113 s
+  PASS  drc          3 of 3 items passed, 368 s
+  PASS  ir           2 of 2 items passed, 390 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dfe_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  slack        36 of 36 items passed, 101 s
+  PASS  mutants      2 of 2 items passed, 1297 s
+  PASS  drc          3 of 3 items passed, 1507 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS dfe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Commit c4a16a7 thus passes the release bars. It is given no release number
+here.

@@ -18,7 +18,11 @@ c4a16a7 (reset-top-14).
 
 ## Status
 
-**The development head is not released.** It mends two faults of
+**Commit c4a16a7 passes the release bars**: `signoff run --release` on
+the build of its clean run, from a clone beside the project, ended in
+SIGNOFF PASS on `dfe_lane` (28 checks) and `dfe_top` (30 checks), with the
+lock and the recorded figures compared (run record Reset mend, section
+Release bars). It carries no release number yet. It mends two faults of
 releases 1.1 and 1.2 at a reset of one domain in traffic
 ([runs/reset_mend.rst](runs/reset_mend.rst)): a SNAP or CAP_ADDR fetch met
 by `drst_n` could return zeros without an error bit, and each synchronized
@@ -75,14 +79,13 @@ at SS in flat timing (outside the clean run, on the same layouts).
 
 Open at the head:
 
-- Not released: `signoff run --release` has not yet run on these layouts.
 - The ECOs of releases 1.0 to 1.2 are not applied: the tile's RVT share is
   63.4% (release 1.2: 78.3%) and the top keeps the flow's hold padding, so
   the block's power is 165.27 mW against release 1.2's 160.85 mW.
-- The top's hold buffers differ by up to 2,200 between layouts that differ
-  only in small ways (9,641 to 10,526 over the new views, 8,379 before), so
+- The top's hold buffers moved between 9,558 and 10,526 over the new tile
+  views as the top's flow changed in small ways (8,379 before them), and
   its cell count and power move with them; the run record gives the causes
-  found so far.
+  found and mended so far.
 - Surviving mutants: at the top, 30 and 97, as in every release. By
   reading of the RTL no port sequence shows either (run record Reset
   mend, section Tests added); no tool proved it. The tile's 19 is caught
